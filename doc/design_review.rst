@@ -1,0 +1,137 @@
+===========================================
+Weight Decompression Cluster: Design Review
+===========================================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work by reviewers who had only the
+requirements and the architecture, and a second reading later added three
+cases. Each finding below was worked as a concrete failing case, and the
+design was changed where the case held. Testbench runs are named by their
+``+test`` argument. A run or script marked planned is not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single 256-to-64-bit serializer gives one slice word per cycle, while
+       eight slices need 1,048 words per 512 cycles (131 bits per cycle). The
+       cluster reached about 31 weights per cycle. Serializers per slice alone
+       did not help, because an in-order packet of 33 beats held the stream for
+       132 cycles while it drained into one slice.
+     - serious
+     - ``s_axis_tdest`` steers each beat, beats for different slices
+       interleave, and each slice has a two-beat holding buffer and serializer
+       on a 256-bit dispatch bus.
+     - ``workload`` (FIGURE weights_per_cycle of at least 64);
+       ``backpressure`` (one slice's buffer held full, the stream waits and no
+       beat is lost)
+   * - R2
+     - Port register, FIFO, decode, three serial reads of the single-port bank,
+       word register, state, hash and byte sum took 9 cycles from the
+       descriptor at the slice pins to the first value, against 8.
+     - serious
+     - Word 0 and the seeds of set 0 are captured from the write stream while
+       the bank fills. The seed words of set 1 are read in free cycles, with
+       streaming reads first. The bound counts from the slice pins and
+       includes the gate wake-up.
+     - slice assertion at every block start in every run; ``back_to_back``
+       (idle and busy slices); ``workload`` (tail reads meet streaming reads)
+   * - R3
+     - With the whole slice tree gated at its root, a word arriving at an idle
+       slice was never captured and its credit never returned, so dispatch to
+       that slice stopped. A gate closing with ``out_valid`` or ``in_credit``
+       high froze it, and a synchronous reset could not act behind a closed
+       gate.
+     - serious
+     - An ungated branch clocks the port registers, the FIFO write side, the
+       release register, the output valid and credit registers, the reset
+       stage and the gate-enable logic. The slice gate opens on a registered
+       word or release, a non-empty FIFO, busy or reset. Spine credit counters
+       are ungated.
+     - ``back_to_back`` (a block one cycle after the slice goes idle);
+       ``idle``; four-state reset simulation (planned)
+   * - R4
+     - One release per credit while no slice had data spent every credit on
+       empty beats after reset, none returned, and the first block was never
+       released.
+     - serious
+     - Releases go out only while a slice reports ``out_avail``, an answer
+       with no segment returns its credit, and ``wl_valid`` is set only on a
+       beat with a valid segment.
+     - ``backpressure`` (credits withheld at first, slow and bursty return);
+       bench check that beats held never exceed the grant
+   * - R5
+     - Alternating VDD and VSS bumps at 50 um put each rail's bumps 100 um
+       apart. With 264 mW of SRAM power (about 1.8 W/mm2) the top alone was
+       estimated at 2.9% drop, above its share and the 2.5% total.
+     - serious
+     - Each rail has its own 50 um bump grid, offset by 25 um. The split is
+       0.5% in the slice and 2.0% at the top, with wide M8 and M9 straps.
+     - early IR analysis of the placed cluster (planned); sign-off ``ir`` at
+       both levels
+   * - R6
+     - An APB access to a core register during a core-only reset waited for an
+       acknowledge held in reset, so ``apb_pready`` stayed low and the bus
+       hung. Completing it at once left a request that ran after the reset.
+     - minor
+     - The core reset is synchronized into the APB domain. While it is seen
+       there, core-domain accesses complete at once with ``apb_pslverr`` and
+       are dropped, and the core side ignores a request until it has seen the
+       request low after its reset.
+     - ``resets`` (core reset in mid-traffic, accesses during it and in the
+       first cycle after it); ``apb``
+   * - R7
+     - With each top-level chain ending on a slice's last flop, ``scan_out``
+       was driven from up to 600 um away, far from the port registers' clock
+       arrival.
+     - minor
+     - Every top-level chain starts and ends on a register in the north strip
+       on the port registers' clock branch.
+     - scan shift simulation through every chain (planned); sign-off timing in
+       mode ``shift``
+   * - R8
+     - Sign-off's utilization counts the macros and reads about 75% on an
+       outline that is 52% on the specified measure, so a check built on the
+       wrong figure would grow the slice by 43%.
+     - minor
+     - The specification names its measure (cell area over core area less
+       macros) and both figures are reported.
+     - floorplan check in CI, shown to fail once on an outline of the wrong
+       size (planned)
+   * - S1
+     - With the signs inside the transforms (W = H * D_r * C * D_c * H), a
+       block of equal weights a maps to one coefficient of 4,096a, 64 times
+       the block RMS, which no lane value (at most 510) can represent. The
+       model used the same formula, so every test passed.
+     - serious
+     - W = 2^(e-6) * D_r * H * C * H * D_c. The row pass applies the column
+       signs after its transform and the column pass the row signs after its
+       own.
+     - model self-check against an independent forward rotation
+       (``make model-test``); ``workload`` and ``smoke``
+   * - S2
+     - A sign packet reloading vector 5 for a later block reached the sign
+       store at once, while a committed block that names vector 5 had not
+       started. That block then decoded with the new signs and no error.
+     - serious
+     - Words are handled in stream order, and a descriptor copies its two
+       vectors into its queue entry at commit, before any later word.
+     - ``sign_reuse``
+   * - S3
+     - The initial link credits and their recovery after a core reset were
+       undefined. Restarting at the full count overruns a receiver still
+       holding beats, restarting at zero loses the credits of beats already
+       drained, and grants sent while the cluster is still in reset are lost.
+     - serious
+     - The counter resets to LINK_CREDITS, the receiver's depth. The receiver
+       is emptied in the same reset, has no credit pulse in flight when
+       ``core_rst_n`` rises, and returns credits only for beats removed.
+     - ``resets`` (link state after each core reset); ``backpressure``
