@@ -1,0 +1,24 @@
+// ============================================================================
+// wdec_sram_128x64.sv
+// Wrapper for the 128 x 64 single-port SRAM macro
+// ============================================================================
+
+module wdec_sram_128x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
