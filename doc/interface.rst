@@ -150,8 +150,9 @@ sent.
 The cluster needs 131 bits of input per cycle at full rate (the specification,
 section 4.1), about 55% of the beat rate. The stream waits whenever the beat
 at the head of the skid register is for a slice whose holding buffer is full,
-and then every slice waits. A slice takes a run of beats at one beat per four
-cycles after its two-beat holding buffer has filled. A slice with one block
+and then every slice waits. A slice fed alone takes at least two beats per
+holding-buffer credit loop, 14 cycles for the southmost row (the
+specification, section 4.1). A slice with one block
 decoding and one committed takes no further bitstream words until a bank
 frees, so about five beats of a third block fill its FIFO, serializer and
 holding buffer, and its next beat holds the stream.
@@ -172,7 +173,9 @@ The register file follows APB3. ``apb_paddr`` is a byte address of 32-bit
 registers, and the whole address is decoded. The slave registers its inputs,
 so a register of the APB domain completes with one wait state. A register of
 the core domain completes after the clock-domain crossing, whose request and
-acknowledge each pass a two-flop synchronizer. The map is listed below.
+acknowledge each pass a two-flop synchronizer. ``apb_prdata`` and
+``apb_pslverr`` are 0 after ``apb_presetn``, and between transfers they hold
+the values of the last completed transfer. The map is listed below.
 
 ========  ==========  ======  ======  ============  ==============================================
 Offset    Name        Access  Domain  Reset         Fields

@@ -374,13 +374,16 @@ waits. The credit returns when the serializer takes the beat, which it does
 only after draining the previous beat. The loop for a slice in row i is
 therefore
 
-   L_hold = 1 + D_i + 4 + U_i
+   L_hold = 1 + D_i + 4 + 1 + U_i
 
 cycles. D_i = 4 - i is the dispatch bus latency to row i (one register per
 row passed, row 0 at the south), 4 is the serializer's drain time at one word
-per cycle, and U_i = 4 - i is the credit return latency up the same rows. A source that interleaves the eight slices
-beat by beat sends each slice one beat in eight cycles, so two credits sustain
-it while L_hold <= 16. The longest loop, for row 0, is 13 cycles. The slice word
+per cycle, 1 is the return register beside the holding buffer, and
+U_i = 4 - i is the credit return latency up the same rows. A source that
+interleaves the eight slices beat by beat sends each slice one beat in eight
+cycles, so two credits sustain it while L_hold <= 16. The longest loop, for
+row 0, is 14 cycles, so a slice fed alone takes at least two beats in 14
+cycles. The slice word
 credit loop (serializer register, slice port register, FIFO, ``in_credit``
 register and counter) is about six cycles against eight credits, so the
 serializer can send one word per cycle.

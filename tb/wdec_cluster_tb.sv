@@ -33,6 +33,27 @@ module wdec_cluster_tb;
   localparam int          CORE_RESET_CYCLES  = 32;
   localparam int          APB_RESET_CYCLES   = 4;
 
+  // Full-rate core reset: cycles in a row with a segment from every slice before it
+  localparam int          FULL_RATE_CYCLES   = 32;
+
+  // Single-slice input rate. Slice 0 sits in row 0, whose holding-buffer loop is
+  // 1 + D + 4 + 1 + U = 1 + 4 + 4 + 1 + 4 = 14 cycles, the longest of the
+  // cluster. Two credits per holding buffer then give at least two beats per
+  // 14 cycles.
+  localparam int          SINGLE_SLICE       = 0;
+  localparam real         SINGLE_SLICE_BOUND = 2.0 / 14.0;
+  localparam int          SINGLE_WINDOW_MIN  = 200;
+  localparam int          ACCEPT_LOG_DEPTH   = 256;
+
+  // ERRORS write racing with a new error. The acknowledge passes two apb_pclk
+  // flops before apb_pready rises, so the clear takes effect at least two
+  // apb_pclk periods before the bench sees the transfer end. An invalid header
+  // taken after that point must leave ERRORS[8] set. Slice 7 sits in row 3,
+  // nearest the stream input, so its error follows the header most closely.
+  localparam int          RACE_SLICE         = 7;
+  localparam int          RACE_STEPS         = 64;
+  localparam real         RACE_MARGIN_NS     = 2.0 * APB_PERIOD_NS;
+
   // Port reaction to core_rst_n, counted in core_clk edges at the bench. Entry allows a two-flop
   // synchronizer, two reset pipeline stages and the output register; exit allows the synchronizer.
   localparam int          RESET_ENTRY_EDGES  = 6;
@@ -297,6 +318,13 @@ module wdec_cluster_tb;
   logic                   credit_hold;
   int                     stagger_cycles;
   int                     paced_offset   [SLICES][4];
+  logic [SLICES-1:0]      slice_enable;
+
+  // single beat offered outside the case data
+  logic                   inject_request;
+  logic [259:0]           inject_beat;
+  logic                   offer_inject;
+  real                    inject_accept_ns;
 
   // source state
   int                     beat_limit     [SLICES];
@@ -308,6 +336,7 @@ module wdec_cluster_tb;
   int                     offer_slice;
   int                     stream_waits;
   int                     bunch_waits;
+  int                     accept_cycle   [ACCEPT_LOG_DEPTH];
 
   // receiver state
   int                     segment_target [SLICES];
@@ -326,6 +355,7 @@ module wdec_cluster_tb;
   int                     burst_left;
   int                     pause_left;
   int                     segments_in_cycle [CYCLE_LOG_DEPTH];
+  int                     full_rate_cycles;
   real                    cycle_start_ns;
 
   // reset tracking
@@ -347,17 +377,22 @@ module wdec_cluster_tb;
       paced_block[k] = 0;
       paced_sent[k] = -1;
       paced_last[k] = -1;
-      if (paced_mode)
+      if (paced_mode || !slice_enable[k])
         beat_limit[k] = 0;
       else if (loop_mode)
         beat_limit[k] = (beat_count[k] == 0) ? 0 : 32'h7FFF_FFFF;
       else
         beat_limit[k] = beat_count[k];
-      segment_target[k] = loop_mode ? 32'h7FFF_FFFF : segment_count[k];
+      if (!slice_enable[k])
+        segment_target[k] = 0;
+      else
+        segment_target[k] = loop_mode ? 32'h7FFF_FFFF : segment_count[k];
     end
     round_robin = 0;
     bunch_left = 0;
     offer_valid = 1'b0;
+    offer_inject = 1'b0;
+    inject_request = 1'b0;
     receiver_fill = 0;
     link_beats = 0;
     credits_returned = 0;
@@ -510,6 +545,7 @@ module wdec_cluster_tb;
       if (offer_valid)
         {s_axis_tlast, s_axis_tdest, s_axis_tdata} <= beat_of(offer_slice, beats_sent[offer_slice]);
       wl_credit <= 1'b0;
+      full_rate_cycles = 0;
       last_progress_cycle = core_cycle;
     end else begin
       reset_high_edges++;
@@ -527,9 +563,16 @@ module wdec_cluster_tb;
       reset_low_edges = 0;
 
       // Stream source
-      if (s_axis_tvalid && s_axis_tready) begin
+      if (s_axis_tvalid && s_axis_tready && offer_inject) begin
+        inject_accept_ns = $realtime;
+        last_progress_cycle = core_cycle;
+        offer_inject = 1'b0;
+        offer_valid = 1'b0;
+      end else if (s_axis_tvalid && s_axis_tready) begin
         if (!offer_valid)
           fail("bench accepted a beat it did not offer");
+        if (offer_slice == SINGLE_SLICE && beats_sent[offer_slice] < ACCEPT_LOG_DEPTH)
+          accept_cycle[beats_sent[offer_slice]] = core_cycle;
         beats_sent[offer_slice]++;
         if (priority_beats[offer_slice] > 0)
           priority_beats[offer_slice]--;
@@ -564,7 +607,11 @@ module wdec_cluster_tb;
           end
         end
 
-      if (traffic_enable && !offer_valid && random_range(0, 99) >= gap_percent) begin
+      if (inject_request && !offer_valid) begin
+        offer_valid = 1'b1;
+        offer_inject = 1'b1;
+        inject_request = 1'b0;
+      end else if (traffic_enable && !offer_valid && random_range(0, 99) >= gap_percent) begin
         int k;
         k = choose_slice();
         if (k >= 0) begin
@@ -573,7 +620,9 @@ module wdec_cluster_tb;
         end
       end
       s_axis_tvalid <= offer_valid;
-      if (offer_valid)
+      if (offer_valid && offer_inject)
+        {s_axis_tlast, s_axis_tdest, s_axis_tdata} <= inject_beat;
+      else if (offer_valid)
         {s_axis_tlast, s_axis_tdest, s_axis_tdata} <= beat_of(offer_slice, beats_sent[offer_slice]);
 
       // Link receiver
@@ -594,6 +643,10 @@ module wdec_cluster_tb;
       end
       if (core_cycle < CYCLE_LOG_DEPTH)
         segments_in_cycle[core_cycle] = segments_now;
+      if (wl_seg_valid == '1)
+        full_rate_cycles++;
+      else
+        full_rate_cycles = 0;
 
       for (int k = 0; k < SLICES; k++)
         if (paced_mode && segments_now > 0 && block_first[k] == core_cycle && paced_release[k] < 0)
@@ -660,6 +713,7 @@ module wdec_cluster_tb;
   int                     apb_transfers;
   int                     apb_edges;
   int                     apb_end_edge;
+  real                    apb_end_ns;
   apb_result_t            apb_result;
 
   // Transfer engine. A request starts its setup phase at the next apb_pclk edge at which
@@ -694,6 +748,7 @@ module wdec_cluster_tb;
         apb_transfer_cycle = -1;
         apb_transfers++;
         apb_end_edge = apb_edges;
+        apb_end_ns = $realtime;
       end
     end else if (apb_request && apb_presetn) begin
       apb_psel <= 1'b1;
@@ -708,6 +763,28 @@ module wdec_cluster_tb;
       apb_transfer_cycle = 0;
       apb_request = 1'b0;
       apb_busy = 1'b1;
+    end
+  end
+
+  // Read data and error flag are 0 after an APB reset and hold between transfers
+  logic                   apb_hold_armed;
+  logic [31:0]            apb_hold_data;
+  logic                   apb_hold_error;
+
+  always @(posedge apb_pclk) begin
+    if (!apb_presetn) begin
+      apb_hold_armed = 1'b1;
+      apb_hold_data = '0;
+      apb_hold_error = 1'b0;
+    end else if (apb_hold_armed && apb_pready === 1'b1) begin
+      apb_hold_data = apb_prdata;
+      apb_hold_error = apb_pslverr;
+    end else if (apb_hold_armed && apb_psel === 1'b0
+                 && (apb_prdata !== apb_hold_data || apb_pslverr !== apb_hold_error)) begin
+      fail($sformatf("apb_prdata %08h apb_pslverr %b between transfers, last completion left %08h %b",
+                     apb_prdata, apb_pslverr, apb_hold_data, apb_hold_error));
+      apb_hold_data = apb_prdata;
+      apb_hold_error = apb_pslverr;
     end
   end
 
@@ -963,6 +1040,43 @@ module wdec_cluster_tb;
     start_traffic();
     wait_traffic_done(20000);
     check_quiet_registers(expected_errors, expected_blocks);
+    single_slice_rate(expected_blocks);
+  endtask
+
+  // Slice 0 alone with tvalid always high. The sign packet and the first two block packets of the
+  // workload never wait for a bank, so their beats move at the rate of the holding-buffer loop.
+  task automatic single_slice_rate(input int blocks_before);
+    int  last_beat;
+    int  window;
+    int  blocks;
+    real rate;
+    load_case("workload");
+    slice_enable = '0;
+    slice_enable[SINGLE_SLICE] = 1'b1;
+    gap_percent = 0;
+    start_traffic();
+    wait_traffic_done(20000);
+    slice_enable = '1;
+
+    blocks = 0;
+    for (int i = 0; i < segment_count[SINGLE_SLICE]; i++)
+      if (segment_memory[segment_base[SINGLE_SLICE] + i][128])
+        blocks++;
+    if (block_end[SINGLE_SLICE].size() < 2) begin
+      fail("workload case has fewer than two blocks on the measured slice");
+    end else begin
+      last_beat = block_end[SINGLE_SLICE][1] - 1;
+      window = accept_cycle[last_beat] - accept_cycle[0];
+      rate = real'(last_beat) / real'(window);
+      note($sformatf("slice %0d alone: beats 0 to %0d taken in %0d cycles", SINGLE_SLICE, last_beat, window));
+      $display("FIGURE single_slice_beats_per_cycle %0.3f", rate);
+      if (window < SINGLE_WINDOW_MIN)
+        fail($sformatf("single-slice window of %0d cycles, below %0d", window, SINGLE_WINDOW_MIN));
+      else if (rate < SINGLE_SLICE_BOUND)
+        fail($sformatf("slice %0d alone takes %0.3f beats per cycle, below the %0.3f of two beats per loop",
+                       SINGLE_SLICE, rate, SINGLE_SLICE_BOUND));
+    end
+    check_quiet_registers(9'd0, blocks_before + blocks);
   endtask
 
   // Gaps in tvalid, one slice's beats bunched, link credits withheld and then returned in bursts
@@ -1104,6 +1218,60 @@ module wdec_cluster_tb;
     if (expected_errors == '0)
       fail("case raises no error bit, so W1C is not exercised");
     expect_read(ADDRESS_SCRATCH, pattern);
+    errors_clear_race();
+  endtask
+
+  // A write of ones to ERRORS while an invalid header reaches the cluster. The header is offered a
+  // growing number of cycles after the write starts, so that it is taken before, during and after
+  // the clear. An error raised after the clear took effect must stay.
+  task automatic errors_clear_race();
+    apb_result_t result;
+    real         lead_ns;
+    int          kept;
+    int          cleared;
+    int          late;
+    inject_beat = '0;
+    inject_beat[259] = 1'b1;
+    inject_beat[258:256] = 3'(RACE_SLICE);
+    inject_beat[3:0] = 4'd3;
+    kept = 0;
+    cleared = 0;
+    late = 0;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      inject_accept_ns = -1.0;
+      fork
+        apb_write(ADDRESS_ERRORS, 32'h1FF, result);
+        begin
+          wait_core(step);
+          inject_request = 1'b1;
+        end
+      join
+      wait (inject_accept_ns >= 0.0);
+      wait_core(16);
+      lead_ns = apb_end_ns - inject_accept_ns;
+      if (result.aborted || result.slave_error)
+        fail("ERRORS write racing an error failed");
+      apb_read(ADDRESS_ERRORS, result);
+      if (result.aborted || result.slave_error) begin
+        fail("ERRORS read after the race failed");
+      end else if (result.read_data[8]) begin
+        kept++;
+        expect_write(ADDRESS_ERRORS, 32'h100);
+      end else begin
+        cleared++;
+      end
+      if (lead_ns <= RACE_MARGIN_NS)
+        late++;
+      if (lead_ns <= RACE_MARGIN_NS && !result.read_data[8])
+        fail($sformatf("invalid header taken %0.1f ns before a clear of ERRORS ended was lost", lead_ns));
+      if (result.read_data[7:0] != '0)
+        fail($sformatf("ERRORS after the race: %03h", result.read_data[8:0]));
+    end
+    note($sformatf("%0d clears raced an error: %0d kept it (%0d taken late), %0d cleared it", RACE_STEPS, kept,
+                   late, cleared));
+    if (late == 0 || cleared == 0)
+      fail("the race never put the error on both sides of the clear");
+    expect_read(ADDRESS_ERRORS, 32'h0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1249,6 +1417,47 @@ module wdec_cluster_tb;
     expect_read(ADDRESS_ERRORS, 32'h0);
   endtask
 
+  // Core reset at its minimum length while every slice streams at full rate, so that every column
+  // pass is in the middle of a block. After it every slice must restart from its first segment.
+  task automatic full_rate_reset();
+    int start;
+    int gap;
+    int target;
+    gap = gap_percent;
+    gap_percent = 0;
+    target = random_range(SEGMENTS_PER_BLOCK / 8, SEGMENTS_PER_BLOCK * 7 / 8);
+    start = core_cycle;
+    while (full_rate_cycles < FULL_RATE_CYCLES || segments_seen[0] % SEGMENTS_PER_BLOCK < target) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 8000) begin
+        fail($sformatf("link never carried %0d full beats in a row", FULL_RATE_CYCLES));
+        gap_percent = gap;
+        return;
+      end
+    end
+    note($sformatf("core reset at full rate, segment %0d of slice 0's block", segments_seen[0] % SEGMENTS_PER_BLOCK));
+    #(core_period_ns * real'(random_range(5, 95)) / 100.0);
+    core_rst_n = 1'b0;
+    fork
+      repeat (CORE_RESET_CYCLES - 1) @(posedge core_clk);
+      repeat (APB_RESET_CYCLES) @(posedge apb_pclk);
+    join
+    release_core_reset();
+
+    // one full pass of every slice after the reset
+    start = core_cycle;
+    for (int k = 0; k < SLICES; k++)
+      while (segments_seen[k] < segment_count[k]) begin
+        @(posedge core_clk);
+        if (core_cycle - start > 8000) begin
+          fail($sformatf("slice %0d: %0d segments in 8000 cycles after the full-rate reset", k, segments_seen[k]));
+          break;
+        end
+      end
+    gap_percent = gap;
+    wait_core_out_of_reset();
+  endtask
+
   task automatic run_resets();
     apb_result_t result;
     int transfer_cycles;
@@ -1268,6 +1477,7 @@ module wdec_cluster_tb;
     if (transfer_cycles > 12)
       transfer_cycles = 12;
     note($sformatf("core-domain read takes %0d apb_pclk cycles", transfer_cycles));
+    full_rate_reset();
 
     trials = 0;
     for (int kind = 0; kind < 3; kind++)
@@ -1337,6 +1547,16 @@ module wdec_cluster_tb;
     apb_transfers = 0;
     apb_edges = 0;
     apb_end_edge = 0;
+    apb_end_ns = 0.0;
+    apb_hold_armed = 1'b0;
+    apb_hold_data = '0;
+    apb_hold_error = 1'b0;
+    slice_enable = '1;
+    inject_request = 1'b0;
+    inject_beat = '0;
+    offer_inject = 1'b0;
+    inject_accept_ns = -1.0;
+    full_rate_cycles = 0;
     scratch_value = SCRATCH_RESET;
     for (int k = 0; k < SLICES; k++) begin
       beat_count[k] = 0;

@@ -1,0 +1,37 @@
+#!/bin/bash
+# ============================================================================
+# run_bench.sh
+# Build the cluster testbench and run every bench entry
+# ============================================================================
+set -euo pipefail
+out=${1:-build/bench}
+mkdir -p "$out/logs"
+
+rtl=$(python3 scripts/design_files.py design.json files)
+bench=$(python3 scripts/design_files.py design.json bench)
+verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module wdec_cluster_tb -Mdir "$out/obj" -o wdec_cluster_tb \
+  tb/models/*.sv tb/models/*.v $rtl $bench > "$out/build.log" 2>&1
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+passed=0
+failed=0
+while read -r run; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$out/logs/$name.log"
+  if timeout 120 "$out/obj/wdec_cluster_tb" $run +period_ns=0.909 > "$log" 2>&1 \
+     && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] \
+     && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name  (see $log)"
+  fi
+done < <(python3 scripts/design_files.py design.json plusargs)
+
+grep -h "^FIGURE" "$out/logs/test=workload.log" || true
+echo "bench: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
