@@ -1,0 +1,53 @@
+# ============================================================================
+# Makefile
+# Build, check and sign off the decompression cluster
+# ============================================================================
+
+SHELL          := /bin/bash
+PYTHON         ?= python3
+THREADS        ?= 8
+export TMPDIR  ?= /tmp
+
+SLICE_RTL      := $(shell $(PYTHON) scripts/design_files.py designs/wdec_slice.json)
+CLUSTER_RTL    := $(shell $(PYTHON) scripts/design_files.py design.json)
+SIM_MODELS     := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.v
+
+.PHONY: all model model-test lint bench ci signoff clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+model:
+	$(PYTHON) model/wdec_model.py --cases tests/cases
+
+model-test:
+	$(PYTHON) model/wdec_model.py --check
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module wdec_cluster $(SIM_MODELS) $(CLUSTER_RTL)
+
+bench:
+	scripts/run_bench.sh build/bench
+
+# ----------------------------------------------------------------------------
+# Implementation flow
+# ----------------------------------------------------------------------------
+-include flow/wdec_slice.mk
+-include flow/wdec_cluster.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh
+
+clean:
+	rm -rf build/*

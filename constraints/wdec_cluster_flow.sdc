@@ -1,0 +1,12 @@
+# ============================================================================
+# wdec_cluster_flow.sdc
+# Decompression cluster, functional timing with scan_en free
+# ============================================================================
+# Placement and repair time the functional period with scan_en unconstrained
+# by case analysis, so that the scan paths get hold repair as well.
+
+set core_period 909
+set scan_budget 365
+set scan_enable ""
+
+source [file join [file dirname [file normalize [info script]]] wdec_cluster.sdc]

@@ -1,0 +1,93 @@
+# ============================================================================
+# cluster_pdn.tcl
+# Decompression cluster power grid, M1 to M9 with bump feeds
+# ============================================================================
+
+source [file join [file dirname [info script]] views.tcl]
+open_stage pins
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_width  [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Spine rails and straps
+# ----------------------------------------------------------------------------
+# M1, M2 and M5 feed the spine cells as inside a slice. M6 crosses the whole
+# cluster and lands on the M5 straps of the spine and of every slice.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# ----------------------------------------------------------------------------
+# Bump mesh
+# ----------------------------------------------------------------------------
+# Each rail has its own bump grid at a 50 um pitch, and VDD sits 25 um from
+# VSS in both directions. Under every bump column runs a bundle of five M9
+# straps 1.6 um wide, and under every bump row a bundle of M8 straps, so that
+# a 16 um bump lands on the full bundle. M8 and M9 carry power only, and
+# the M9 straps are the cluster's supply pins.
+set bump_pitch  50.0
+set bump_offset 25.0
+set first_bump  17.5
+set strap_width 1.6
+foreach {net shift} [list VSS 0.0 VDD $bump_offset] {
+    foreach lane {-6.4 -3.2 0.0 3.2 6.4} {
+        set offset [expr {$first_bump + $shift + $lane - $strap_width / 2}]
+        add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width \
+            -pitch $bump_pitch -offset $offset
+        add_pdn_stripe -grid core -layer M8 -nets $net -width $strap_width \
+            -pitch $bump_pitch -offset $offset
+    }
+}
+
+# Cut pitches keep the V6 and V8 arrays to the deck's spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# M5 over a slice is the slice's own, so the spine straps stop at its edge.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells wdec_slice \
+    -orient {R0 MY} -halo {0 0 0 0} -obstructions M5
+add_pdn_connect -grid slice -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ----------------------------------------------------------------------------
+# Bump locations
+# ----------------------------------------------------------------------------
+# One line per bump, x and y in um on the M9 straps of its rail, for the
+# drop analysis.
+set bumps [open $build_dir/bumps.txt w]
+foreach {net shift} [list VSS 0.0 VDD $bump_offset] {
+    for {set x [expr {$first_bump + $shift}]} {$x < $core_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$first_bump + $shift}]} {$y < $core_height} {set y [expr {$y + $bump_pitch}]} {
+            puts $bumps [format "%s %.3f %.3f" $net \
+                [expr {$x + double([$core xMin]) / $dbu}] [expr {$y + double([$core yMin]) / $dbu}]]
+        }
+    }
+}
+close $bumps
+
+write_db $build_dir/pdn.odb

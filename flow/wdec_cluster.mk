@@ -1,0 +1,129 @@
+# ============================================================================
+# wdec_cluster.mk
+# Decompression cluster flow targets, one per stage
+# ============================================================================
+# Included from the project root after wdec_slice.mk. The cluster places the
+# slice abstract eight times and times it through the slice timing models.
+
+CLUSTER_DIR  := build/wdec_cluster
+CLUSTER_ORFS := build/orfs/results/asap7/wdec_cluster/base
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+CLUSTER_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/wdec_cluster/config.mk \
+    WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base NUM_CORES=4 \
+    'DONT_USE_CELLS=$(ORFS_DONT_USE)'
+
+CLUSTER_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=wdec_cluster \
+    BUILD_DIR=$(CURDIR)/$(CLUSTER_DIR) THREADS=$(FLOW_THREADS) \
+    NETLIST=$(CURDIR)/$(CLUSTER_DIR)/synth.v \
+    SDC_FLOW=$(CURDIR)/constraints/wdec_cluster_flow.sdc \
+    SLICE_LEF=$(CURDIR)/$(SLICE_DIR)/wdec_slice.lef \
+    SLICE_LIB_SLOW=$(CURDIR)/$(SLICE_DIR)/wdec_slice_slow.lib \
+    SLICE_LIB_FAST=$(CURDIR)/$(SLICE_DIR)/wdec_slice_fast.lib \
+    SLICE_POWER=$(CURDIR)/$(SLICE_DIR)/reports/power.rpt \
+    TOP_LAYER=M7 PLACE_DENSITY=0.60
+
+CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
+CLUSTER_COMMON := flow/scripts/views.tcl $(CLUSTER_SDC)
+SLICE_VIEWS    := $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+cluster_inputs_synth     = $(sort $(wildcard rtl/*.sv)) flow/wdec_cluster/config.mk $(CLUSTER_SDC)
+cluster_inputs_scan      = $(CLUSTER_DIR)/synth.stamp $(SLICE_VIEWS) flow/scripts/scan.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
+cluster_inputs_floorplan = $(CLUSTER_DIR)/scan.stamp flow/scripts/cluster_floorplan.tcl $(CLUSTER_COMMON)
+cluster_inputs_macros    = $(CLUSTER_DIR)/floorplan.stamp flow/scripts/cluster_macros.tcl $(CLUSTER_COMMON)
+cluster_inputs_pins      = $(CLUSTER_DIR)/macros.stamp flow/scripts/cluster_pins.tcl $(CLUSTER_COMMON)
+cluster_inputs_pdn       = $(CLUSTER_DIR)/pins.stamp flow/scripts/cluster_pdn.tcl $(CLUSTER_COMMON)
+cluster_inputs_place     = $(CLUSTER_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
+cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/repair.tcl $(CLUSTER_COMMON)
+cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $(CLUSTER_COMMON)
+cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
+cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
+
+cluster_script_scan      = scan.tcl
+cluster_script_floorplan = cluster_floorplan.tcl
+cluster_script_macros    = cluster_macros.tcl
+cluster_script_pins      = cluster_pins.tcl
+cluster_script_pdn       = cluster_pdn.tcl
+cluster_script_place     = place.tcl
+cluster_script_repair    = repair.tcl
+cluster_script_detail    = detail.tcl
+
+$(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_VIEWS)
+$(CLUSTER_DIR)/floorplan.stamp: $(CLUSTER_DIR)/scan.stamp
+$(CLUSTER_DIR)/macros.stamp:    $(CLUSTER_DIR)/floorplan.stamp
+$(CLUSTER_DIR)/pins.stamp:      $(CLUSTER_DIR)/macros.stamp
+$(CLUSTER_DIR)/pdn.stamp:       $(CLUSTER_DIR)/pins.stamp
+$(CLUSTER_DIR)/place.stamp:     $(CLUSTER_DIR)/pdn.stamp
+$(CLUSTER_DIR)/repair.stamp:    $(CLUSTER_DIR)/place.stamp
+$(CLUSTER_DIR)/detail.stamp:    $(CLUSTER_DIR)/repair.stamp
+$(CLUSTER_DIR)/report.stamp:    $(CLUSTER_DIR)/detail.stamp
+$(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/figures.txt
+
+$(CLUSTER_DIR)/scan.odb:      $(CLUSTER_DIR)/synth.v
+$(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/scan.odb
+$(CLUSTER_DIR)/macros.odb:    $(CLUSTER_DIR)/floorplan.odb
+$(CLUSTER_DIR)/pins.odb:      $(CLUSTER_DIR)/macros.odb
+$(CLUSTER_DIR)/pdn.odb:       $(CLUSTER_DIR)/pins.odb
+$(CLUSTER_DIR)/place.odb:     $(CLUSTER_DIR)/pdn.odb
+$(CLUSTER_DIR)/repair.odb:    $(CLUSTER_DIR)/place.odb
+$(CLUSTER_DIR)/detail.odb:    $(CLUSTER_DIR)/repair.odb
+
+# ----------------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------------
+.PHONY: FORCE
+FORCE:
+
+$(CLUSTER_DIR)/%.stamp: FORCE
+	@flow/stamp.sh $@ "$(CLUSTER_ENV) $(CLUSTER_ORFS_ARGS)" $(cluster_inputs_$*)
+
+# Yosys writes the black-box slice with its default parameters, which the
+# OpenROAD Verilog reader does not take, so they are dropped from the copy.
+$(CLUSTER_DIR)/synth.v: $(CLUSTER_DIR)/synth.stamp
+	@mkdir -p $(CLUSTER_DIR)/logs
+	$(MAKE) $(CLUSTER_ORFS_ARGS) clean_synth > $(CLUSTER_DIR)/logs/synth.log 2>&1
+	TMPDIR=/tmp $(MAKE) $(CLUSTER_ORFS_ARGS) $(CURDIR)/$(CLUSTER_ORFS)/1_2_yosys.v >> $(CLUSTER_DIR)/logs/synth.log 2>&1
+	perl -0pe 's/wdec_slice #\(.*?\n  \) /wdec_slice /gs' $(CLUSTER_ORFS)/1_2_yosys.v > $@
+
+$(CLUSTER_DIR)/%.odb: $(CLUSTER_DIR)/%.stamp
+	@mkdir -p $(CLUSTER_DIR)/logs
+	$(CLUSTER_ENV) $(OPENROAD_RUN) flow/scripts/$(cluster_script_$*) > $(CLUSTER_DIR)/logs/$*.log 2>&1 \
+	    || { tail -20 $(CLUSTER_DIR)/logs/$*.log; exit 1; }
+
+$(CLUSTER_DIR)/reports/figures.txt: $(CLUSTER_DIR)/report.stamp $(CLUSTER_DIR)/detail.odb
+	$(CLUSTER_ENV) $(OPENROAD_RUN) flow/scripts/report.tcl > $(CLUSTER_DIR)/logs/report.log 2>&1 \
+	    || { tail -20 $(CLUSTER_DIR)/logs/report.log; exit 1; }
+	$(CLUSTER_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/picture.tcl \
+	    > $(CLUSTER_DIR)/logs/picture.log 2>&1
+
+$(CLUSTER_DIR)/reports/ir.txt: $(CLUSTER_DIR)/ir.stamp $(CLUSTER_DIR)/detail.odb
+	$(CLUSTER_ENV) $(OPENROAD_RUN) scripts/ir_early.tcl > $(CLUSTER_DIR)/logs/ir.log 2>&1 \
+	    || { tail -20 $(CLUSTER_DIR)/logs/ir.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: cluster_synth cluster_scan cluster_floorplan cluster_macros cluster_pins cluster_pdn \
+        cluster_place cluster_repair cluster_detail cluster_report cluster_ir cluster_check
+
+cluster_synth:     $(CLUSTER_DIR)/synth.v
+cluster_scan:      $(CLUSTER_DIR)/scan.odb
+cluster_floorplan: $(CLUSTER_DIR)/floorplan.odb
+cluster_macros:    $(CLUSTER_DIR)/macros.odb
+cluster_pins:      $(CLUSTER_DIR)/pins.odb
+cluster_pdn:       $(CLUSTER_DIR)/pdn.odb
+cluster_place:     $(CLUSTER_DIR)/place.odb
+cluster_repair:    $(CLUSTER_DIR)/repair.odb
+cluster_detail:    $(CLUSTER_DIR)/detail.odb
+cluster_report:    $(CLUSTER_DIR)/reports/figures.txt
+cluster_ir:        $(CLUSTER_DIR)/reports/ir.txt
+
+cluster_check: $(CLUSTER_DIR)/detail.odb
+	LEVEL=wdec_cluster ODB=$(CLUSTER_DIR)/detail.odb LIMITS=signoff/wdec_cluster.limits.toml TOP_LAYER=M7 \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
