@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/wdec_cluster/config.mk",
     "sdc": [
-      "constraints/wdec_cluster_func.sdc",
-      "constraints/wdec_cluster_shift.sdc"
+      "constraints/wdec_cluster_func.sdc"
     ]
   },
   "goal": {

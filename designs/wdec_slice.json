@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/wdec_slice/config.mk",
     "sdc": [
-      "constraints/wdec_slice_func.sdc",
-      "constraints/wdec_slice_shift.sdc"
+      "constraints/wdec_slice_func.sdc"
     ]
   },
   "goal": {

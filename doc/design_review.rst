@@ -41,9 +41,12 @@ design was changed where the case held. Testbench runs are named by their
      - Word 0 and the seeds of set 0 are captured from the write stream while
        the bank fills. The seed words of set 1 are read in free cycles, with
        streaming reads first. The bound counts from the slice pins and
-       includes the gate wake-up.
-     - slice assertion at every block start in every run; ``back_to_back``
-       (idle and busy slices); ``workload`` (tail reads meet streaming reads)
+       includes the gate wake-up. As built, the two tail reads fall in the
+       first two cycles of a block, before the first streaming read is due,
+       so the two never meet.
+     - slice assertion at every block start in every run (7 cycles measured);
+       slice assertion that set 1's seeds are read before step 256;
+       ``back_to_back`` (idle and busy slices)
    * - R3
      - With the whole slice tree gated at its root, a word arriving at an idle
        slice was never captured and its credit never returned, so dispatch to
@@ -57,7 +60,7 @@ design was changed where the case held. Testbench runs are named by their
        word or release, a non-empty FIFO, busy or reset. Spine credit counters
        are ungated.
      - ``back_to_back`` (a block one cycle after the slice goes idle);
-       ``idle``; four-state reset simulation (planned)
+       ``idle``; four-state reset simulation (``scripts/xcheck.sh``)
    * - R4
      - One release per credit while no slice had data spent every credit on
        empty beats after reset, none returned, and the first block was never
@@ -75,8 +78,9 @@ design was changed where the case held. Testbench runs are named by their
      - serious
      - Each rail has its own 50 um bump grid, offset by 25 um. The split is
        0.5% in the slice and 2.0% at the top, with wide M8 and M9 straps.
-     - early IR analysis of the placed cluster (planned); sign-off ``ir`` at
-       both levels
+     - early IR analysis of the placed cluster (``make cluster_ir``), which
+       reads 6.6% on VDD at the slice feed points and 2.5% at spine cells, so
+       the top share is still missed; sign-off ``ir`` at both levels
    * - R6
      - An APB access to a core register during a core-only reset waited for an
        acknowledge held in reset, so ``apb_pready`` stayed low and the bus
@@ -104,8 +108,8 @@ design was changed where the case held. Testbench runs are named by their
      - minor
      - The specification names its measure (cell area over core area less
        macros) and both figures are reported.
-     - floorplan check in CI, shown to fail once on an outline of the wrong
-       size (planned)
+     - floorplan check in CI (``scripts/check_floorplan.tcl``), shown to
+       fail once on an outline 40 um too tall
    * - S1
      - With the signs inside the transforms (W = H * D_r * C * D_c * H), a
        block of equal weights a maps to one coefficient of 4,096a, 64 times

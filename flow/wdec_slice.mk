@@ -46,6 +46,12 @@ slice_inputs_pdn       = $(SLICE_DIR)/pins.stamp flow/scripts/slice_pdn.tcl $(SL
 slice_inputs_place     = $(SLICE_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(SLICE_COMMON)
 slice_inputs_repair    = $(SLICE_DIR)/place.stamp flow/scripts/repair.tcl $(SLICE_COMMON)
 slice_inputs_detail    = $(SLICE_DIR)/repair.stamp flow/scripts/detail.tcl $(SLICE_COMMON)
+slice_inputs_cts          = $(SLICE_DIR)/detail.stamp flow/scripts/cts.tcl $(SLICE_COMMON)
+slice_inputs_global_route = $(SLICE_DIR)/cts.stamp flow/scripts/route.tcl $(SLICE_COMMON)
+slice_inputs_route        = $(SLICE_DIR)/global_route.stamp flow/scripts/detail_route.tcl $(SLICE_COMMON)
+slice_inputs_final        = $(SLICE_DIR)/route.stamp flow/scripts/finish.tcl $(SLICE_COMMON)
+slice_inputs_views        = $(SLICE_DIR)/final.stamp flow/scripts/slice_views.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
+slice_inputs_gds          = $(SLICE_DIR)/final.stamp flow/scripts/stream_gds.sh
 slice_inputs_report    = $(SLICE_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(SLICE_COMMON)
 slice_inputs_abstract  = $(SLICE_DIR)/detail.stamp flow/scripts/abstract.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 
@@ -57,6 +63,10 @@ slice_script_pdn       = slice_pdn.tcl
 slice_script_place     = place.tcl
 slice_script_repair    = repair.tcl
 slice_script_detail    = detail.tcl
+slice_script_cts          = cts.tcl
+slice_script_global_route = route.tcl
+slice_script_route        = detail_route.tcl
+slice_script_final        = finish.tcl
 
 $(SLICE_DIR)/scan.stamp:      $(SLICE_DIR)/synth.stamp
 $(SLICE_DIR)/floorplan.stamp: $(SLICE_DIR)/scan.stamp
@@ -66,6 +76,12 @@ $(SLICE_DIR)/pdn.stamp:       $(SLICE_DIR)/pins.stamp
 $(SLICE_DIR)/place.stamp:     $(SLICE_DIR)/pdn.stamp
 $(SLICE_DIR)/repair.stamp:    $(SLICE_DIR)/place.stamp
 $(SLICE_DIR)/detail.stamp:    $(SLICE_DIR)/repair.stamp
+$(SLICE_DIR)/cts.stamp:          $(SLICE_DIR)/detail.stamp
+$(SLICE_DIR)/global_route.stamp: $(SLICE_DIR)/cts.stamp
+$(SLICE_DIR)/route.stamp:        $(SLICE_DIR)/global_route.stamp
+$(SLICE_DIR)/final.stamp:        $(SLICE_DIR)/route.stamp
+$(SLICE_DIR)/views.stamp:        $(SLICE_DIR)/final.stamp
+$(SLICE_DIR)/gds.stamp:          $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/report.stamp:    $(SLICE_DIR)/detail.stamp
 $(SLICE_DIR)/abstract.stamp:  $(SLICE_DIR)/detail.stamp
 
@@ -77,6 +93,10 @@ $(SLICE_DIR)/pdn.odb:       $(SLICE_DIR)/pins.odb
 $(SLICE_DIR)/place.odb:     $(SLICE_DIR)/pdn.odb
 $(SLICE_DIR)/repair.odb:    $(SLICE_DIR)/place.odb
 $(SLICE_DIR)/detail.odb:    $(SLICE_DIR)/repair.odb
+$(SLICE_DIR)/cts.odb:          $(SLICE_DIR)/detail.odb
+$(SLICE_DIR)/global_route.odb: $(SLICE_DIR)/cts.odb
+$(SLICE_DIR)/route.odb:        $(SLICE_DIR)/global_route.odb
+$(SLICE_DIR)/final.odb:        $(SLICE_DIR)/route.odb
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -113,6 +133,17 @@ $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_s
 	$(SLICE_ENV) ABSTRACT_SOURCE=detail CORNERS=fast $(OPENROAD_RUN) flow/scripts/abstract.tcl \
 	    > $(SLICE_DIR)/logs/abstract_fast.log 2>&1
 
+# The routed views of each corner come from separate sessions too.
+$(SLICE_DIR)/views/wdec_slice.lef $(SLICE_DIR)/views/wdec_slice_slow.lib $(SLICE_DIR)/views/wdec_slice_fast.lib \
+$(SLICE_DIR)/views/wdec_slice_typical.lib &: $(SLICE_DIR)/views.stamp $(SLICE_DIR)/final.odb
+	for corner in slow fast typical; do \
+	    $(SLICE_ENV) CORNERS=$$corner $(OPENROAD_RUN) flow/scripts/slice_views.tcl \
+	        > $(SLICE_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/final.odb
+	flow/scripts/stream_gds.sh $(SLICE_DIR) wdec_slice > $(SLICE_DIR)/logs/gds.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -129,7 +160,18 @@ slice_place:     $(SLICE_DIR)/place.odb
 slice_repair:    $(SLICE_DIR)/repair.odb
 slice_detail:    $(SLICE_DIR)/detail.odb
 slice_report:    $(SLICE_DIR)/reports/figures.txt
+slice_cts:          $(SLICE_DIR)/cts.odb
+slice_global_route: $(SLICE_DIR)/global_route.odb
+slice_route:        $(SLICE_DIR)/route.odb
+slice_final:        $(SLICE_DIR)/final.odb
+slice_gds:          $(SLICE_DIR)/final.gds
+slice_views:        $(SLICE_DIR)/views/wdec_slice.lef $(SLICE_DIR)/views/wdec_slice_slow.lib \
+                    $(SLICE_DIR)/views/wdec_slice_fast.lib $(SLICE_DIR)/views/wdec_slice_typical.lib
 slice_abstract:  $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib
+
+slice_check_place: $(SLICE_DIR)/place.odb
+	LEVEL=wdec_slice ODB=$(SLICE_DIR)/place.odb LIMITS=signoff/wdec_slice.limits.toml TOP_LAYER=M5 \
+	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 slice_check: $(SLICE_DIR)/detail.odb
 	LEVEL=wdec_slice ODB=$(SLICE_DIR)/detail.odb LIMITS=signoff/wdec_slice.limits.toml TOP_LAYER=M5 \

@@ -11,9 +11,24 @@ open_stage route
 # ----------------------------------------------------------------------------
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires above them.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt}]]
 global_connect
 check_placement
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net that an RTL tie left behind can keep a port's name after the port was
+# moved to its scan chain. The Verilog netlist would then join the two, so
+# such a net is renamed.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+    set namesake [$block findNet [$port getName]]
+    if {$namesake ne "NULL" && $namesake ne [$port getNet]} {
+        $namesake rename "[$port getName]_internal"
+        puts "finish: net [$port getName] renamed, it is not on its port"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Outputs

@@ -1,0 +1,79 @@
+=====================================
+Weight Decompression Cluster: Runs
+=====================================
+
+1. Run table
+============
+
+Every implementation run that decided something is listed below, failed ones
+too. WNS, TNS and hold are the worst figures at the stage reached, from the
+flow's own timing unless the stage is a sign-off run. A dash means the figure
+was not produced by that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 9 9 9 9 9 14 15
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Area (um2, cells)
+     - Record
+   * - slice-p1
+     - detailed placement
+     - +23.5
+     - 0
+     - --
+     - 0
+     - --
+     - 8,843 (59,747 cells)
+     - ideal clocks; netlist from RTL older than the committed back half
+   * - cluster-p1
+     - detailed placement
+     - -326.1
+     - -395.1
+     - --
+     - 0
+     - --
+     - 6,354 spine (33,221 cells)
+     - scan ports on interim chains; -5.3 ps on the block counter
+   * - slice-c1
+     - clock tree
+     - -106.1
+     - -4,893.6
+     - +14.9
+     - --
+     - --
+     - --
+     - :doc:`slice_cts_hold`
+   * - slice-c2
+     - clock tree
+     - +15.1
+     - 0
+     - -9.6
+     - --
+     - --
+     - --
+     - :doc:`slice_cts_hold`
+   * - slice-r1
+     - detailed routing
+     - +2.4 (global route)
+     - 0
+     - -6.8
+     - 0
+     - 2
+     - 8,880 (64,380 nets)
+     - :doc:`slice_first_route`
+   * - slice-s1
+     - sign-off (stopped)
+     - -7.3
+     - -7.3
+     - -13.5
+     - --
+     - --
+     - --
+     - :doc:`slice_first_route`
