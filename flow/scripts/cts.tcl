@@ -54,8 +54,8 @@ clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 20 \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40 \
     -balance_levels
 
 # ----------------------------------------------------------------------------
