@@ -5,8 +5,9 @@
 # Included from the project root after wdec_slice.mk. The cluster places the
 # slice abstract eight times and times it through the slice timing models.
 
-CLUSTER_DIR  := build/wdec_cluster
-CLUSTER_ORFS := build/orfs/results/asap7/wdec_cluster/base
+CLUSTER_DIR    := build/wdec_cluster
+CLUSTER_ORFS   := build/orfs/results/asap7/wdec_cluster/base
+SLICE_VIEW_DIR := $(SLICE_DIR)/views
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -20,15 +21,15 @@ CLUSTER_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=wdec_cluster \
     BUILD_DIR=$(CURDIR)/$(CLUSTER_DIR) THREADS=$(FLOW_THREADS) \
     NETLIST=$(CURDIR)/$(CLUSTER_DIR)/synth.v \
     SDC_FLOW=$(CURDIR)/constraints/wdec_cluster_flow.sdc \
-    SLICE_LEF=$(CURDIR)/$(SLICE_DIR)/wdec_slice.lef \
-    SLICE_LIB_SLOW=$(CURDIR)/$(SLICE_DIR)/wdec_slice_slow.lib \
-    SLICE_LIB_FAST=$(CURDIR)/$(SLICE_DIR)/wdec_slice_fast.lib \
+    SLICE_LEF=$(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice.lef \
+    SLICE_LIB_SLOW=$(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice_slow.lib \
+    SLICE_LIB_FAST=$(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice_fast.lib \
     SLICE_POWER=$(CURDIR)/$(SLICE_DIR)/reports/power.rpt \
     TOP_LAYER=M7 PLACE_DENSITY=0.60
 
 CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
 CLUSTER_COMMON := flow/scripts/views.tcl $(CLUSTER_SDC)
-SLICE_VIEWS    := $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib
+SLICE_VIEWS    := $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_VIEW_DIR)/wdec_slice_slow.lib $(SLICE_VIEW_DIR)/wdec_slice_fast.lib
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -39,20 +40,29 @@ cluster_inputs_floorplan = $(CLUSTER_DIR)/scan.stamp flow/scripts/cluster_floorp
 cluster_inputs_macros    = $(CLUSTER_DIR)/floorplan.stamp flow/scripts/cluster_macros.tcl $(CLUSTER_COMMON)
 cluster_inputs_pins      = $(CLUSTER_DIR)/macros.stamp flow/scripts/cluster_pins.tcl $(CLUSTER_COMMON)
 cluster_inputs_pdn       = $(CLUSTER_DIR)/pins.stamp flow/scripts/cluster_pdn.tcl $(CLUSTER_COMMON)
-cluster_inputs_place     = $(CLUSTER_DIR)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
+cluster_inputs_place     = $(CLUSTER_DIR)/pdn.stamp flow/scripts/cluster_place.tcl flow/scripts/cluster_scan_chains.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
 cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/repair.tcl $(CLUSTER_COMMON)
 cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $(CLUSTER_COMMON)
 cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
 cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
+cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp flow/scripts/cluster_cts.tcl $(CLUSTER_COMMON)
+cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl $(CLUSTER_COMMON)
+cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl $(CLUSTER_COMMON)
+cluster_inputs_final        = $(CLUSTER_DIR)/route.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
+cluster_inputs_gds          = $(CLUSTER_DIR)/final.stamp flow/scripts/stream_gds.sh $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_DIR)/final.gds
 
 cluster_script_scan      = scan.tcl
 cluster_script_floorplan = cluster_floorplan.tcl
 cluster_script_macros    = cluster_macros.tcl
 cluster_script_pins      = cluster_pins.tcl
 cluster_script_pdn       = cluster_pdn.tcl
-cluster_script_place     = place.tcl
+cluster_script_place     = cluster_place.tcl
 cluster_script_repair    = repair.tcl
 cluster_script_detail    = detail.tcl
+cluster_script_cts          = cluster_cts.tcl
+cluster_script_global_route = cluster_route.tcl
+cluster_script_route        = cluster_detail_route.tcl
+cluster_script_final        = finish.tcl
 
 $(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_VIEWS)
 $(CLUSTER_DIR)/floorplan.stamp: $(CLUSTER_DIR)/scan.stamp
@@ -64,6 +74,11 @@ $(CLUSTER_DIR)/repair.stamp:    $(CLUSTER_DIR)/place.stamp
 $(CLUSTER_DIR)/detail.stamp:    $(CLUSTER_DIR)/repair.stamp
 $(CLUSTER_DIR)/report.stamp:    $(CLUSTER_DIR)/detail.stamp
 $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/figures.txt
+$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp
+$(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
+$(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
+$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/route.stamp
+$(CLUSTER_DIR)/gds.stamp:          $(CLUSTER_DIR)/final.stamp
 
 $(CLUSTER_DIR)/scan.odb:      $(CLUSTER_DIR)/synth.v
 $(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/scan.odb
@@ -73,6 +88,10 @@ $(CLUSTER_DIR)/pdn.odb:       $(CLUSTER_DIR)/pins.odb
 $(CLUSTER_DIR)/place.odb:     $(CLUSTER_DIR)/pdn.odb
 $(CLUSTER_DIR)/repair.odb:    $(CLUSTER_DIR)/place.odb
 $(CLUSTER_DIR)/detail.odb:    $(CLUSTER_DIR)/repair.odb
+$(CLUSTER_DIR)/cts.odb:          $(CLUSTER_DIR)/detail.odb
+$(CLUSTER_DIR)/global_route.odb: $(CLUSTER_DIR)/cts.odb
+$(CLUSTER_DIR)/route.odb:        $(CLUSTER_DIR)/global_route.odb
+$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/route.odb
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -102,6 +121,12 @@ $(CLUSTER_DIR)/reports/figures.txt: $(CLUSTER_DIR)/report.stamp $(CLUSTER_DIR)/d
 	$(CLUSTER_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/picture.tcl \
 	    > $(CLUSTER_DIR)/logs/picture.log 2>&1
 
+# The slice's own GDS is merged into the cluster's; the SRAMs have none.
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/gds.stamp $(CLUSTER_DIR)/final.odb
+	FLOW_HOME=$(FLOW_HOME) flow/scripts/stream_gds.sh $(CLUSTER_DIR) wdec_cluster \
+	    $(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice.lef $(CURDIR)/$(SLICE_DIR)/final.gds \
+	    > $(CLUSTER_DIR)/logs/gds.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/gds.log; exit 1; }
+
 $(CLUSTER_DIR)/reports/ir.txt: $(CLUSTER_DIR)/ir.stamp $(CLUSTER_DIR)/detail.odb
 	$(CLUSTER_ENV) $(OPENROAD_RUN) scripts/ir_early.tcl > $(CLUSTER_DIR)/logs/ir.log 2>&1 \
 	    || { tail -20 $(CLUSTER_DIR)/logs/ir.log; exit 1; }
@@ -110,7 +135,8 @@ $(CLUSTER_DIR)/reports/ir.txt: $(CLUSTER_DIR)/ir.stamp $(CLUSTER_DIR)/detail.odb
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: cluster_synth cluster_scan cluster_floorplan cluster_macros cluster_pins cluster_pdn \
-        cluster_place cluster_repair cluster_detail cluster_report cluster_ir cluster_check
+        cluster_place cluster_repair cluster_detail cluster_report cluster_ir cluster_check \
+        cluster_cts cluster_global_route cluster_route cluster_final cluster_gds
 
 cluster_synth:     $(CLUSTER_DIR)/synth.v
 cluster_scan:      $(CLUSTER_DIR)/scan.odb
@@ -123,6 +149,11 @@ cluster_repair:    $(CLUSTER_DIR)/repair.odb
 cluster_detail:    $(CLUSTER_DIR)/detail.odb
 cluster_report:    $(CLUSTER_DIR)/reports/figures.txt
 cluster_ir:        $(CLUSTER_DIR)/reports/ir.txt
+cluster_cts:          $(CLUSTER_DIR)/cts.odb
+cluster_global_route: $(CLUSTER_DIR)/global_route.odb
+cluster_route:        $(CLUSTER_DIR)/route.odb
+cluster_final:        $(CLUSTER_DIR)/final.odb
+cluster_gds:          $(CLUSTER_DIR)/final.gds
 
 cluster_check: $(CLUSTER_DIR)/detail.odb
 	LEVEL=wdec_cluster ODB=$(CLUSTER_DIR)/detail.odb LIMITS=signoff/wdec_cluster.limits.toml TOP_LAYER=M7 \

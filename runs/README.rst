@@ -77,3 +77,21 @@ was not produced by that run.
      - --
      - --
      - :doc:`slice_first_route`
+   * - cluster-p2
+     - detailed placement
+     - -204
+     - -6,168
+     - -20
+     - --
+     - --
+     - spine, routed slice views
+     - :doc:`cluster_first_tree` (scan chains rebuilt)
+   * - cluster-c1 to c3
+     - clock tree (failed)
+     - -395 (c3)
+     - --
+     - -281 (c3)
+     - --
+     - --
+     - --
+     - :doc:`cluster_first_tree`

@@ -29,16 +29,18 @@ proc segment_bits {segment} {
 # ----------------------------------------------------------------------------
 # Pin order, west to east
 # ----------------------------------------------------------------------------
-# North: APB, the stream over the spine, then scan. South: the segments of
+# North: APB, scan, then the stream over the spine. The scan pins sit beside
+# the APB crossing and status registers, which are the ungated core flops of
+# the north strip that start and end the scan chains. South: the segments of
 # the west slices, the link control with the core clock at the middle of the
 # edge, then the segments of the east slices.
 set north [concat \
     [port_names {apb_pclk apb_presetn apb_psel apb_penable apb_pwrite}] \
     [port_names {apb_paddr[*]}] [port_names {apb_pwdata[*]}] [port_names {apb_prdata[*]}] \
     [port_names {apb_pready apb_pslverr}] \
+    [port_names scan_en] [port_names {scan_in[*]}] [port_names {scan_out[*]}] \
     [port_names {s_axis_tvalid s_axis_tready s_axis_tlast}] [port_names {s_axis_tdest[*]}] \
-    [port_names {s_axis_tdata[*]}] \
-    [port_names scan_en] [port_names {scan_in[*]}] [port_names {scan_out[*]}]]
+    [port_names {s_axis_tdata[*]}]]
 set south [concat \
     [segment_bits 0] [segment_bits 2] [segment_bits 4] [segment_bits 6] \
     [port_names wl_valid] [port_names {wl_seg_valid[*]}] \

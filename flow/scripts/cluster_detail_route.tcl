@@ -1,0 +1,39 @@
+# ============================================================================
+# cluster_detail_route.tcl
+# Cluster detailed routing and extracted timing
+# ============================================================================
+
+source [file join [file dirname [info script]] views.tcl]
+open_stage global_route
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+# The layer range is given again, so that no signal wire reaches the M8 and
+# M9 power mesh.
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer $::env(TOP_LAYER) \
+    -output_drc $reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+write_db $build_dir/route.odb
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $reports/routed_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    > $reports/routed_hold.rpt

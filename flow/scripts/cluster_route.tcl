@@ -1,0 +1,53 @@
+# ============================================================================
+# cluster_route.tcl
+# Cluster global routing and post-route repair
+# ============================================================================
+
+source [file join [file dirname [info script]] views.tcl]
+open_stage cts
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# Signals use M2 to M7 (set in open_stage). M8 and M9 carry power only, and
+# over the slices only M6 and M7 are free, since the abstract blocks the
+# slice's own layers whole.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+global_route \
+    -congestion_iterations 60 \
+    -congestion_report_file $reports/congestion.rpt \
+    -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $reports/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    > $reports/route_hold.rpt
+
+write_db $build_dir/global_route.odb
