@@ -193,7 +193,8 @@ Offset    Name        Access  Domain  Reset         Fields
 ========  ==========  ======  ======  ============  ==============================================
 
 The STATUS reset value is the one read after the core reset has ended with
-nothing queued and LINK_CREDITS = 16. RESET[0] is 1 while the core reset is
+nothing queued and LINK_CREDITS = 16. BLOCKS counts a block three core_clk
+cycles after its last segment is on ``wl_data``. RESET[0] is 1 while the core reset is
 seen in the APB domain and 0 otherwise. An access to any other offset completes
 with ``apb_pslverr`` and reads 0. A write to ID, STATUS, BLOCKS or RESET is
 ignored and completes without error. Writing 1 to an ERRORS bit clears it.

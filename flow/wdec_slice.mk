@@ -37,7 +37,7 @@ OPENROAD_RUN := openroad -no_init -exit
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-slice_inputs_synth     = $(sort $(wildcard rtl/*.sv)) flow/wdec_slice/config.mk $(SLICE_SDC)
+slice_inputs_synth     = $(shell python3 scripts/design_files.py designs/wdec_slice.json) flow/wdec_slice/config.mk $(SLICE_SDC)
 slice_inputs_scan      = $(SLICE_DIR)/synth.stamp flow/scripts/scan.tcl flow/scripts/scan_chains.tcl $(SLICE_COMMON)
 slice_inputs_floorplan = $(SLICE_DIR)/scan.stamp flow/scripts/slice_floorplan.tcl $(SLICE_COMMON)
 slice_inputs_macros    = $(SLICE_DIR)/floorplan.stamp flow/scripts/slice_macros.tcl $(SLICE_COMMON)

@@ -30,6 +30,8 @@ module wdec_core_regs #(
 
   logic [SLICES-1:0]      idle;
   logic [COUNT_WIDTH-1:0] last_count;
+  logic [COUNT_WIDTH-1:0] last_count_middle;
+  logic [COUNT_WIDTH-1:0] last_count_north;
   logic [31:0]            blocks;
   logic [SLICES:0]        errors;
   logic [SLICES:0]        error_set;
@@ -59,13 +61,20 @@ module wdec_core_regs #(
   // Block counter
   // ==========================================================================
 
+  // The last flags are counted at the south link register and the counter
+  // sits in the north strip, about 800 um away, so the count takes two more
+  // register stages on its way. BLOCKS lags the link by three cycles.
   always_ff @(posedge clk) begin
     if (reset) begin
-      last_count <= '0;
-      blocks     <= '0;
+      last_count        <= '0;
+      last_count_middle <= '0;
+      last_count_north  <= '0;
+      blocks            <= '0;
     end else begin
-      last_count <= COUNT_WIDTH'($countones(segment_last));
-      blocks     <= blocks + 32'(last_count);
+      last_count        <= COUNT_WIDTH'($countones(segment_last));
+      last_count_middle <= last_count;
+      last_count_north  <= last_count_middle;
+      blocks            <= blocks + 32'(last_count_north);
     end
   end
 
