@@ -283,6 +283,9 @@ module wdec_spine #(
     .response_data   (response_data)
   );
 
+  // The crossing's core side and the core registers sit in the north strip,
+  // 800 um from the reset synchronizer at the south pin, so they take the
+  // pipelined north reset, as the stream ingress does.
   wdec_apb_crossing u_apb_crossing (
     .apb_clk         (apb_pclk),
     .request         (request),
@@ -292,7 +295,7 @@ module wdec_spine #(
     .acknowledge     (acknowledge),
     .response_data   (response_data),
     .core_clk        (core_clk),
-    .core_reset      (core_reset),
+    .core_reset      (north_reset),
     .core_access     (core_access),
     .core_write      (core_write),
     .core_address    (core_address),
@@ -305,7 +308,7 @@ module wdec_spine #(
     .CREDIT_WIDTH (CREDIT_WIDTH)
   ) u_core_regs (
     .clk          (core_clk),
-    .reset        (core_reset),
+    .reset        (north_reset),
     .access       (core_access),
     .write        (core_write),
     .address      (core_address),
