@@ -95,3 +95,12 @@ was not produced by that run.
      - --
      - --
      - :doc:`cluster_first_tree`
+   * - slice-r2
+     - global routing (stopped)
+     - +16.8 (tree)
+     - 0
+     - -12.9
+     - 5,811
+     - --
+     - 63,711 cells
+     - :doc:`slice_second_route`
