@@ -49,7 +49,7 @@ was not produced by that run.
      - --
      - --
      - --
-     - :doc:`slice_cts_hold`
+     - ``slice_cts_hold.rst``
    * - slice-c2
      - clock tree
      - +15.1
@@ -58,7 +58,7 @@ was not produced by that run.
      - --
      - --
      - --
-     - :doc:`slice_cts_hold`
+     - ``slice_cts_hold.rst``
    * - slice-r1
      - detailed routing
      - +2.4 (global route)
@@ -67,7 +67,7 @@ was not produced by that run.
      - 0
      - 2
      - 8,880 (64,380 nets)
-     - :doc:`slice_first_route`
+     - ``slice_first_route.rst``
    * - slice-s1
      - sign-off (stopped)
      - -7.3
@@ -76,7 +76,7 @@ was not produced by that run.
      - --
      - --
      - --
-     - :doc:`slice_first_route`
+     - ``slice_first_route.rst``
    * - cluster-p2
      - detailed placement
      - -204
@@ -85,7 +85,7 @@ was not produced by that run.
      - --
      - --
      - spine, routed slice views
-     - :doc:`cluster_first_tree` (scan chains rebuilt)
+     - ``cluster_first_tree.rst`` (scan chains rebuilt)
    * - cluster-c1 to c3
      - clock tree (failed)
      - -395 (c3)
@@ -94,7 +94,7 @@ was not produced by that run.
      - --
      - --
      - --
-     - :doc:`cluster_first_tree`
+     - ``cluster_first_tree.rst``
    * - slice-r2
      - global routing (stopped)
      - +16.8 (tree)
@@ -103,4 +103,4 @@ was not produced by that run.
      - 5,811
      - --
      - 63,711 cells
-     - :doc:`slice_second_route`
+     - ``slice_second_route.rst``
