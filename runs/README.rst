@@ -104,3 +104,12 @@ was not produced by that run.
      - --
      - 63,711 cells
      - ``slice_second_route.rst``
+   * - cluster-p3
+     - detailed placement
+     - -297.8
+     - -11,055.7
+     - --
+     - --
+     - --
+     - spine 6,359 (33,406 cells)
+     - ``cluster_first_tree.rst`` (block count pipelined, north reset)

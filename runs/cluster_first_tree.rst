@@ -49,3 +49,20 @@ under 100 ps before any hold repair, hang the spine register groups on the
 H-tree branches near them, and give the reset input's bound the clock latency
 it ignores now. The slice's own spread of 121 ps in its model is also over the
 100 ps target.
+
+Two RTL changes followed from the placed paths. The block count now crosses
+the spine through two more registers, and the core registers and the APB
+crossing's core side take the pipelined north reset. The re-placed cluster
+(cluster-p3, before any ``repair_timing``) still reads -297.8 ps, now from the
+``north_reset`` register to the core registers, a depth-16 buffer tree:
+
+::
+
+   slack   depth  startpoint                                 endpoint
+   -297.8  16     u_spine/u_reset_control/north_reset/QN     u_spine/u_core_regs/blocks[27]/D
+   -275.0  16     u_spine/u_reset_control/north_reset/QN     u_spine/u_core_regs/errors[8]/D
+
+The north reset is a single register that the placer keeps near its source,
+so it makes the same south-to-north hop. It needs a stage of its own in the
+north strip, or the repair that the placed flow does not run yet (a trial
+``repair_timing`` on cluster-p2 took that stage from -204 ps to -52 ps).

@@ -36,7 +36,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Slice utilization (plan measure) | 52% | 51.1% placed | slice-p1 |
 | Setup at SS, slice | >= 0 | +16.8 ps after the tree, placement parasitics | slice-r2 (committed RTL) |
 | Hold at FF, slice | >= 0 | -12.9 ps after the tree | slice-r2 |
-| Setup at SS, cluster | >= 0 | -204 ps placed, ideal clocks, before repair | cluster-p2 |
+| Setup at SS, cluster | >= 0 | -297.8 ps placed, ideal clocks, before repair | cluster-p3 |
 | Global routing overflow, slice | 0 | 5,811 | slice-r2 |
 | Skew, flops and SRAM clock pins | <= 100 ps | 95 ps inside the slice at SS | slice-c1, flat not measured |
 | Insertion delay | <= 600 ps | about 475 ps inside the slice | slice-c1, flat not measured |
