@@ -503,13 +503,15 @@ ASAP7 has no scan flop with an asynchronous reset, so every register uses a
 synchronous reset or none, and datapath registers are not reset.
 ``core_rst_n`` and ``apb_presetn`` each pass a two-flop synchronizer in their
 own domain, and ``core_rst_n`` is also synchronized into the APB domain. The
-core reset reaches each slice, and the spine logic next to it, through two
-pipeline registers. The minimum lengths are listed below.
+core reset reaches each slice, the spine logic next to it and the north strip
+through three pipeline registers, a shared middle stage and two copies for
+each destination, so that no hop is longer than about 300 um. The minimum
+lengths are listed below.
 
 ================  =========================================  ========================================
 Reset             Minimum low time                           Covers
 ================  =========================================  ========================================
-``core_rst_n``    32 ``core_clk`` cycles and 4 ``apb_pclk``  synchronizer (2), slice pipeline (2),
+``core_rst_n``    32 ``core_clk`` cycles and 4 ``apb_pclk``  synchronizer (2), slice pipeline (3),
                   cycles                                     slice and unit gate wake-up (2),
                                                              pipelines flushed by reset valid bits,
                                                              capture in the APB domain (2 + 1 pclk)
@@ -517,7 +519,7 @@ Reset             Minimum low time                           Covers
                                                              crossing request (1), margin (1)
 ================  =========================================  ========================================
 
-The core items add up to about 6 cycles before every register behind the slice
+The core items add up to about 7 cycles before every register behind the slice
 gates has seen reset. The remaining cycles of the 32 cover the pipelines whose
 contents are cleared by reset valid bits rather than by their own reset. The
 RTL must leave no state that needs more than 32 cycles to clear, and the reset

@@ -19,7 +19,9 @@ module wdec_reset_control #(
   output logic              apb_core_reset
 );
 
-  logic reset_middle;
+  logic              reset_middle;
+  logic              north_stage;
+  logic [SLICES-1:0] local_stage;
 
   // ==========================================================================
   // Synchronizers
@@ -47,33 +49,45 @@ module wdec_reset_control #(
   // Core reset pipeline
   // ==========================================================================
 
-  // One middle stage, then one register per slice and one per spine region.
-  // Every copy has the same delay, so a slice and the spine logic beside it,
-  // and the stream ingress, leave reset on the same edge. Each copy is its
-  // own kept process so that synthesis does not merge the copies back into
-  // one driver. The middle stage also goes to the ingress, which drops
-  // tready on the edge where the slices enter reset.
+  // One middle stage, then two registers per slice and two for the north
+  // strip. The north strip lies up to 800 um from the synchronizer, so one
+  // register per hop keeps each hop within a cycle. Every copy has the same
+  // delay, so a slice and the spine logic beside it, and the stream ingress,
+  // leave reset on the same edge. Each copy is its own kept process so that
+  // synthesis does not merge the copies back into one driver. The stage
+  // before the north register also goes to the ingress, which drops tready on
+  // the edge where the slices enter reset.
   always_ff @(posedge core_clk) begin
     reset_middle <= core_reset;
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    north_reset <= reset_middle;
+    north_stage <= reset_middle;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    north_reset <= north_stage;
   end
 
   for (genvar k = 0; k < SLICES; k++) begin : gen_copy
     (* keep *)
     always_ff @(posedge core_clk) begin
-      local_reset[k] <= reset_middle;
+      local_stage[k] <= reset_middle;
     end
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      slice_rst_n[k] <= ~reset_middle;
+      local_reset[k] <= local_stage[k];
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      slice_rst_n[k] <= ~local_stage[k];
     end
   end
 
-  assign north_reset_next = reset_middle;
+  assign north_reset_next = north_stage;
 
 endmodule
