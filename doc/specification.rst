@@ -593,11 +593,18 @@ the 61 um of the middle region between the macro bands.
 The eight ``fakeram_256x64`` macros (16.72 x 42.0 um) form a north band and a
 south band of four. Each band holds two facing pairs, an MY macro with pins
 east and an R0 macro with pins west, around a channel of at least 14 um that
-holds their address and data registers. A band is 4 * 16.72 + 2 * 14 =
-94.9 um wide. The three ``fakeram7_128x64`` macros (16.72 x 21.6 um) sit in the
-middle region beside the ingress, and the lanes, row pass, column pass and
-egress fill the rest of it. Macros are placed flush with the core edge or at
-least 14 um from it, since shorter rows get no tap cells.
+holds their address and data registers. A pair is SRAM k of set 0 and SRAM k
+of set 1, which take the same write data and meet in the same read
+multiplexer, so that one 64-bit word of each kind leaves the channel. Pairs 0
+and 1 form the south band and pairs 2 and 3 the north band. With the two sets
+in opposite bands instead, the shared write data crossed the slice four times
+and global routing overflowed. A band is 4 * 16.72 + 2 * 14 =
+94.9 um wide. The three ``fakeram7_128x64`` macros (16.72 x 21.6 um) sit in
+one column in the middle region beside the ingress, 2.16 um apart, a gap that
+holds no cell row and keeps their edge pins clear of each other. The lanes,
+row pass, column pass and egress fill the rest of the middle region. Macros
+are placed flush with the core edge or at least 14 um from it, since shorter
+rows get no tap cells.
 
 Utilization is measured as standard-cell area (taps, buffers and ties
 included, fill and decap excluded) over the core area less the macro area.

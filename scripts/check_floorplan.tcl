@@ -62,8 +62,9 @@ if {$level eq "wdec_slice"} {
 # Macro orientation and keep-outs
 # ----------------------------------------------------------------------------
 # A macro is flush with a core edge or at least 14 um from it. Two macros
-# facing each other abut or leave a channel of at least 14 um. In the
-# cluster the slice rows leave channels of at most 12 um.
+# facing each other leave a channel of at least 14 um, or one too narrow for
+# a cell row between their 1 um halos (under 2.27 um). In the cluster the
+# slice rows leave channels of at most 12 um.
 set bad_orient {}
 set bad_edge {}
 foreach inst $macros {
@@ -95,10 +96,10 @@ foreach a $macros {
         set overlap_x [expr {min([$p xMax], [$q xMax]) - max([$p xMin], [$q xMin])}]
         set gap_x [um [expr {max([$q xMin] - [$p xMax], [$p xMin] - [$q xMax])}]]
         set gap_y [um [expr {max([$q yMin] - [$p yMax], [$p yMin] - [$q yMax])}]]
-        if {$overlap_y > 0 && $gap_x > 0.001 && $gap_x < 14.0} {
+        if {$overlap_y > 0 && $gap_x >= 2.27 && $gap_x < 14.0} {
             lappend narrow [format "%s and %s %.2f um apart" [$a getName] [$b getName] $gap_x]
         }
-        if {$overlap_x > 0 && $gap_y > 0.001 && $gap_y < 14.0 && $level eq "wdec_slice"} {
+        if {$overlap_x > 0 && $gap_y >= 2.27 && $gap_y < 14.0 && $level eq "wdec_slice"} {
             lappend narrow [format "%s and %s %.2f um apart" [$a getName] [$b getName] $gap_y]
         }
         if {$overlap_x > 0 && $gap_y > 12.0 && $gap_y < 100.0 && $level eq "wdec_cluster"} {
@@ -108,7 +109,7 @@ foreach a $macros {
 }
 if {$level eq "wdec_slice"} {
     judge channels [expr {![llength $narrow]}] \
-        [expr {[llength $narrow] ? [join [lrange $narrow 0 4] {, }] : "every channel abutted or 14 um wide"}]
+        [expr {[llength $narrow] ? [join [lrange $narrow 0 4] {, }] : "every channel under one row or 14 um wide"}]
 } else {
     judge slice_rows [expr {![llength $wide]}] \
         [expr {[llength $wide] ? [join [lrange $wide 0 4] {, }] : "channels between slice rows at most 12 um"}]

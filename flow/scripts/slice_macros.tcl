@@ -34,36 +34,52 @@ if {[llength $transpose] != 8 || [llength $bitstream] != 3} {
 # ----------------------------------------------------------------------------
 # Transpose bands
 # ----------------------------------------------------------------------------
-# Each band holds one set of four SRAMs as two facing pairs, MY with pins east
-# and R0 with pins west, around a channel that holds their registers. The
+# SRAM k of set 0 and SRAM k of set 1 share their write data and meet in one
+# read multiplexer, so they face each other across a channel, MY with pins
+# east and R0 with pins west. The channel holds both macros' address, write
+# data and set selection, and only one 64-bit word of each kind leaves it.
+# Pairs 0 and 1 take the south band and pairs 2 and 3 the north band. The
 # bands are flush with the core edges, so that no short row is left beside
-# them. The first set in name order takes the south band.
+# them.
 set sram_width  16.72
 set sram_height 42.0
 set channel [expr {$core_width / 2 - 2 * $sram_width}]
 set pair_pitch [expr {2 * $sram_width + $channel}]
 
-foreach {band y} [list 0 $core_y 1 [expr {$core_y + $core_height - $sram_height}]] {
-    for {set pair 0} {$pair < 2} {incr pair} {
-        set index [expr {4 * $band + 2 * $pair}]
-        set x [expr {$core_x + $pair * $pair_pitch}]
-        place_macro -macro_name [lindex $transpose $index 0] \
-            -location [list $x $y] -orientation MY
-        place_macro -macro_name [lindex $transpose [expr {$index + 1}] 0] \
-            -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0
+set by_index [dict create]
+foreach entry $transpose {
+    if {![regexp {g_sram\\?\[(\d+)\\?\]} [lindex $entry 0] -> index]} {
+        error "macros: no SRAM index in [lindex $entry 0]"
     }
+    dict set by_index $index [lindex $entry 0]
+}
+if {[lsort -integer [dict keys $by_index]] ne {0 1 2 3 4 5 6 7}} {
+    error "macros: transpose SRAM indices [dict keys $by_index]"
+}
+
+foreach k {0 1 2 3} {
+    set band [expr {$k / 2}]
+    set pair [expr {$k % 2}]
+    set x [expr {$core_x + $pair * $pair_pitch}]
+    set y [expr {$band == 0 ? $core_y : $core_y + $core_height - $sram_height}]
+    place_macro -macro_name [dict get $by_index $k] \
+        -location [list $x $y] -orientation MY
+    place_macro -macro_name [dict get $by_index [expr {$k + 4}]] \
+        -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0
 }
 
 # ----------------------------------------------------------------------------
 # Bitstream and sign SRAMs
 # ----------------------------------------------------------------------------
 # The three 128x64 SRAMs stand in one column, flush with the east edge and
-# pins west towards the middle region, centred between the bands. The base
-# is a multiple of 0.048 um, the M4 pin track pitch.
+# pins west towards the middle region, centred between the bands. Abutted,
+# their edge pins broke M4 spacing, so they stand 2.16 um apart, one row
+# pair. The base is a multiple of 0.048 um, the M4 pin track pitch.
 set small_width  16.72
 set small_height 21.6
 set middle [expr {$core_height - 2 * $sram_height}]
-set gap [expr {($middle - 3 * $small_height) / 2}]
+set small_gap 2.16
+set gap [expr {($middle - 3 * $small_height - 2 * $small_gap) / 2}]
 if {$gap < 14.0} {
     error [format "macros: %.2f um between the SRAM column and the bands, at least 14 needed" $gap]
 }
@@ -71,7 +87,7 @@ set base [expr {floor(($core_y + $sram_height + $gap) / 0.048) * 0.048}]
 set x [expr {$core_x + $core_width - $small_width}]
 foreach entry $bitstream {
     place_macro -macro_name [lindex $entry 0] -location [list $x $base] -orientation R0
-    set base [expr {$base + $small_height}]
+    set base [expr {$base + $small_height + $small_gap}]
 }
 
 # ----------------------------------------------------------------------------
