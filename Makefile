@@ -41,6 +41,25 @@ bench:
 -include flow/wdec_cluster.mk
 
 # ----------------------------------------------------------------------------
+# Project checks on the final layouts
+# ----------------------------------------------------------------------------
+.PHONY: scan_shift slice_scan_shift cluster_scan_shift scan_shift_selftest
+
+scan_shift: slice_scan_shift cluster_scan_shift
+
+slice_scan_shift: build/wdec_slice/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --out build/scan_shift/wdec_slice wdec_slice build/wdec_slice/final.odb
+
+cluster_scan_shift: build/wdec_cluster/final.odb build/wdec_slice/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --out build/scan_shift/wdec_cluster wdec_cluster \
+	    build/wdec_cluster/final.odb build/wdec_slice/final.odb
+
+# One chain is broken on purpose, and the check must fail on it.
+scan_shift_selftest: build/wdec_slice/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --selftest --out build/scan_shift/selftest wdec_slice \
+	    build/wdec_slice/final.odb
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 ci:
