@@ -108,9 +108,11 @@ set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Each reset port is clocked by its own domain, so that no input is left
-# without a delay. The bound above still governs every path from it.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside  0 [get_ports apb_presetn]
+# without a delay. The delay counts from the clock's source edge rather than
+# from the mean arrival at the registers, because the bound above ignores
+# clock latency at the capture end and so must not count it at the launch.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_pclk 0 [get_ports apb_presetn]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -17,25 +17,41 @@ CLUSTER_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base NUM_CORES=4 \
     'DONT_USE_CELLS=$(ORFS_DONT_USE)'
 
-CLUSTER_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=wdec_cluster \
+# Placement times the slices by the placed slice's abstract, which has the
+# routed slice's outline and pins, so that the cluster can be placed while
+# the slice is routed. The tree and every later stage read the routed views.
+CLUSTER_ENV_BASE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=wdec_cluster \
     BUILD_DIR=$(CURDIR)/$(CLUSTER_DIR) THREADS=$(FLOW_THREADS) \
     NETLIST=$(CURDIR)/$(CLUSTER_DIR)/synth.v \
-    SDC_FLOW=$(CURDIR)/constraints/wdec_cluster_flow.sdc \
+    SDC_FLOW=$(CURDIR)/constraints/wdec_cluster_flow.sdc
+
+CLUSTER_ENV_PLACE = $(CLUSTER_ENV_BASE) \
+    SLICE_LEF=$(CURDIR)/$(SLICE_DIR)/wdec_slice.lef \
+    SLICE_LIB_SLOW=$(CURDIR)/$(SLICE_DIR)/wdec_slice_slow.lib \
+    SLICE_LIB_FAST=$(CURDIR)/$(SLICE_DIR)/wdec_slice_fast.lib \
+    SLICE_POWER=$(CURDIR)/$(SLICE_DIR)/reports/power.rpt \
+    TOP_LAYER=M7 PLACE_DENSITY=0.60
+
+CLUSTER_ENV = $(CLUSTER_ENV_BASE) \
     SLICE_LEF=$(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice.lef \
     SLICE_LIB_SLOW=$(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice_slow.lib \
     SLICE_LIB_FAST=$(CURDIR)/$(SLICE_VIEW_DIR)/wdec_slice_fast.lib \
     SLICE_POWER=$(CURDIR)/$(SLICE_DIR)/reports/power.rpt \
     TOP_LAYER=M7 PLACE_DENSITY=0.60
 
+cluster_placed_stages := synth scan floorplan macros pins pdn place repair detail
+cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),$(CLUSTER_ENV))
+
 CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
 CLUSTER_COMMON := flow/scripts/views.tcl $(CLUSTER_SDC)
 SLICE_VIEWS    := $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_VIEW_DIR)/wdec_slice_slow.lib $(SLICE_VIEW_DIR)/wdec_slice_fast.lib
+SLICE_ABSTRACT := $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 cluster_inputs_synth     = $(sort $(wildcard rtl/*.sv)) flow/wdec_cluster/config.mk $(CLUSTER_SDC)
-cluster_inputs_scan      = $(CLUSTER_DIR)/synth.stamp $(SLICE_VIEWS) flow/scripts/scan.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
+cluster_inputs_scan      = $(CLUSTER_DIR)/synth.stamp $(SLICE_ABSTRACT) flow/scripts/scan.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
 cluster_inputs_floorplan = $(CLUSTER_DIR)/scan.stamp flow/scripts/cluster_floorplan.tcl $(CLUSTER_COMMON)
 cluster_inputs_macros    = $(CLUSTER_DIR)/floorplan.stamp flow/scripts/cluster_macros.tcl $(CLUSTER_COMMON)
 cluster_inputs_pins      = $(CLUSTER_DIR)/macros.stamp flow/scripts/cluster_pins.tcl $(CLUSTER_COMMON)
@@ -45,7 +61,7 @@ cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/cluster_repai
 cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $(CLUSTER_COMMON)
 cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
 cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
-cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp flow/scripts/cluster_cts.tcl $(CLUSTER_COMMON)
+cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl $(CLUSTER_COMMON)
 cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl $(CLUSTER_COMMON)
 cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl $(CLUSTER_COMMON)
 cluster_inputs_final        = $(CLUSTER_DIR)/route.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
@@ -64,7 +80,7 @@ cluster_script_global_route = cluster_route.tcl
 cluster_script_route        = cluster_detail_route.tcl
 cluster_script_final        = finish.tcl
 
-$(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_VIEWS)
+$(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_ABSTRACT)
 $(CLUSTER_DIR)/floorplan.stamp: $(CLUSTER_DIR)/scan.stamp
 $(CLUSTER_DIR)/macros.stamp:    $(CLUSTER_DIR)/floorplan.stamp
 $(CLUSTER_DIR)/pins.stamp:      $(CLUSTER_DIR)/macros.stamp
@@ -74,7 +90,7 @@ $(CLUSTER_DIR)/repair.stamp:    $(CLUSTER_DIR)/place.stamp
 $(CLUSTER_DIR)/detail.stamp:    $(CLUSTER_DIR)/repair.stamp
 $(CLUSTER_DIR)/report.stamp:    $(CLUSTER_DIR)/detail.stamp
 $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/figures.txt
-$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp
+$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS)
 $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
 $(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/route.stamp
@@ -100,7 +116,7 @@ $(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/route.odb
 FORCE:
 
 $(CLUSTER_DIR)/%.stamp: FORCE
-	@flow/stamp.sh $@ "$(CLUSTER_ENV) $(CLUSTER_ORFS_ARGS)" $(cluster_inputs_$*)
+	@flow/stamp.sh $@ "$(call cluster_env,$*) $(CLUSTER_ORFS_ARGS)" $(cluster_inputs_$*)
 
 # Yosys writes the black-box slice with its default parameters, which the
 # OpenROAD Verilog reader does not take, so they are dropped from the copy.
@@ -112,13 +128,13 @@ $(CLUSTER_DIR)/synth.v: $(CLUSTER_DIR)/synth.stamp
 
 $(CLUSTER_DIR)/%.odb: $(CLUSTER_DIR)/%.stamp
 	@mkdir -p $(CLUSTER_DIR)/logs
-	$(CLUSTER_ENV) $(OPENROAD_RUN) flow/scripts/$(cluster_script_$*) > $(CLUSTER_DIR)/logs/$*.log 2>&1 \
+	$(call cluster_env,$*) $(OPENROAD_RUN) flow/scripts/$(cluster_script_$*) > $(CLUSTER_DIR)/logs/$*.log 2>&1 \
 	    || { tail -20 $(CLUSTER_DIR)/logs/$*.log; exit 1; }
 
 $(CLUSTER_DIR)/reports/figures.txt: $(CLUSTER_DIR)/report.stamp $(CLUSTER_DIR)/detail.odb
-	$(CLUSTER_ENV) $(OPENROAD_RUN) flow/scripts/report.tcl > $(CLUSTER_DIR)/logs/report.log 2>&1 \
+	$(CLUSTER_ENV_PLACE) $(OPENROAD_RUN) flow/scripts/report.tcl > $(CLUSTER_DIR)/logs/report.log 2>&1 \
 	    || { tail -20 $(CLUSTER_DIR)/logs/report.log; exit 1; }
-	$(CLUSTER_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/picture.tcl \
+	$(CLUSTER_ENV_PLACE) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init flow/scripts/picture.tcl \
 	    > $(CLUSTER_DIR)/logs/picture.log 2>&1
 
 # The slice's own GDS is merged into the cluster's; the SRAMs have none.
@@ -128,7 +144,7 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/gds.stamp $(CLUSTER_DIR)/final.odb
 	    > $(CLUSTER_DIR)/logs/gds.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/gds.log; exit 1; }
 
 $(CLUSTER_DIR)/reports/ir.txt: $(CLUSTER_DIR)/ir.stamp $(CLUSTER_DIR)/detail.odb
-	$(CLUSTER_ENV) $(OPENROAD_RUN) scripts/ir_early.tcl > $(CLUSTER_DIR)/logs/ir.log 2>&1 \
+	$(CLUSTER_ENV_PLACE) $(OPENROAD_RUN) scripts/ir_early.tcl > $(CLUSTER_DIR)/logs/ir.log 2>&1 \
 	    || { tail -20 $(CLUSTER_DIR)/logs/ir.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -158,3 +174,12 @@ cluster_gds:          $(CLUSTER_DIR)/final.gds
 cluster_check: $(CLUSTER_DIR)/detail.odb
 	LEVEL=wdec_cluster ODB=$(CLUSTER_DIR)/detail.odb LIMITS=signoff/wdec_cluster.limits.toml TOP_LAYER=M7 \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Supply feed points for sign-off
+# ----------------------------------------------------------------------------
+# signoff/wdec_cluster.sources.toml is generated by this target and
+# committed, so that sign-off feeds each rail at its bumps only.
+.PHONY: cluster_sources
+cluster_sources: $(CLUSTER_DIR)/pdn.odb
+	python3 scripts/bump_sources.py $(CLUSTER_DIR)/bumps.txt signoff/wdec_cluster.sources.toml

@@ -3,7 +3,7 @@
 # Sign-off configuration of the decompression cluster
 # ======================================================================
 
-include  = "signoff/wdec_cluster.limits.toml"
+include  = ["signoff/wdec_cluster.limits.toml", "signoff/wdec_cluster.sources.toml"]
 design   = "design.json"
 patience = 8
 

@@ -7,43 +7,34 @@ source [file join [file dirname [info script]] views.tcl]
 open_stage detail
 
 set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Slice clock pins off the spine tree
+# Sinks off core_clk
 # ----------------------------------------------------------------------------
-# The tree builder puts hardened blocks and clock gates on one macro tree,
-# which clocked the spine flops 500 ps apart. The slice clock pins are
-# therefore taken off core_clk here and driven by an H-tree of their own
-# after the builder has made the spine's tree.
-set dbu   [$block getDbUnitsPerMicron]
-set root_net [[$block findBTerm core_clk] getNet]
-set slice_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "wdec_slice"} continue
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] ne $root_net} {
-        error "cts: [$inst getName]/clk is not on core_clk"
+# Every load of core_clk is taken off the port net. The slice clock pins go
+# onto an H-tree, and the spine's clock gates and ungated flops go onto taps
+# of a delay ladder beside each slice row, so that each register group can be
+# moved to the tap whose arrival suits its own depth.
+set root_net    [[$block findBTerm core_clk] getNet]
+set slice_pins  {}
+set spine_sinks {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "wdec_slice"} {
+        lappend slice_pins $iterm
+    } elseif {[string match ICG* $master] || [string match SDF* $master]} {
+        lappend spine_sinks $iterm
+    } else {
+        error "cts: core_clk drives [$inst getName] ($master)"
     }
-    $pin disconnect
-    lappend slice_pins $pin
+    $iterm disconnect
 }
-puts "cts: [llength $slice_pins] slice clock pins taken off core_clk"
-
-# ----------------------------------------------------------------------------
-# Spine and APB trees
-# ----------------------------------------------------------------------------
-# LVT buffers, clock wires on M5 (set in open_stage). The root drives the
-# clock gates, which each get a tree of their own below. apb_pclk gets a
-# tree of its own.
-clock_tree_synthesis \
-    -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 40
+puts "cts: [llength $slice_pins] slice clock pins, [llength $spine_sinks] spine sinks taken off core_clk"
 
 # ----------------------------------------------------------------------------
 # Slice H-tree
@@ -52,15 +43,16 @@ clock_tree_synthesis \
 # spine to the centre of the slice rows. There the tree splits north and
 # south, twice, so that every slice row is reached over the same length of
 # wire and the same number of buffers. A leaf buffer on the row drives the
-# west and east slice pins, 15 um away on either side.
-set tree_cell    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set max_segment  100.0
+# west and east slice pins, 15 um away on either side. Repeaters every
+# 150 um gave the earliest arrival, about 0.5 ps/um at the slow corner.
+set tree_cell    BUFx12f_ASAP7_75t_L
+set max_segment  150.0
 set tree_buffers {}
 
-proc place_tree_buffer {name x y input_net} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set master $::tree_cell
+proc place_buffer {cell name x y input_net} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
         [expr {round($y * $dbu - [$master getHeight] / 2)}]
@@ -75,10 +67,10 @@ proc place_tree_buffer {name x y input_net} {
 
 # Repeaters from one height to another along the spine middle
 proc run_wire {prefix x from_y to_y net} {
-    set steps [expr {int(ceil(abs($to_y - $from_y) / $::max_segment))}]
+    set steps [expr {max(1, int(ceil(abs($to_y - $from_y) / $::max_segment)))}]
     for {set step 1} {$step <= $steps} {incr step} {
         set y [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
-        set net [place_tree_buffer ${prefix}_$step $x $y $net]
+        set net [place_buffer $::tree_cell ${prefix}_$step $x $y $net]
     }
     return $net
 }
@@ -86,7 +78,10 @@ proc run_wire {prefix x from_y to_y net} {
 # Split a sorted list of row heights around their centre, recursively
 proc branch {prefix x y net rows} {
     if {[llength $rows] == 1} {
-        foreach pin [dict get $::row_pins [lindex $rows 0]] { $pin connect $net }
+        set row [lindex $rows 0]
+        dict set ::row_nets $row $net
+        set leaf [place_buffer $::tree_cell ${prefix}_leaf $x $row $net]
+        foreach pin [dict get $::row_pins $row] { $pin connect $leaf }
         return
     }
     set half [expr {[llength $rows] / 2}]
@@ -97,7 +92,7 @@ proc branch {prefix x y net rows} {
 }
 
 set row_pins {}
-set pin_xs {}
+set pin_xs   {}
 foreach pin $slice_pins {
     set box [$pin getBBox]
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
@@ -108,19 +103,109 @@ set rows [lsort -real [dict keys $row_pins]]
 if {[llength $rows] & ([llength $rows] - 1)} {
     error "cts: [llength $rows] slice rows, an H-tree needs a power of two"
 }
-set tree_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set tree_x   [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
 set centre_y [expr {([lindex $rows 0] + [lindex $rows end]) / 2}]
 set port_box [[$block findBTerm core_clk] getBBox]
-set port_y [expr {double([$port_box yMax]) / $dbu + 1.0}]
+set port_y   [expr {double([$port_box yMax]) / $dbu + 1.0}]
 
-set slice_root [place_tree_buffer slice_clk_root $tree_x $port_y $root_net]
+set row_nets {}
+set slice_root [place_buffer $tree_cell slice_clk_root $tree_x $port_y $root_net]
 set trunk [run_wire slice_clk_trunk $tree_x $port_y $centre_y $slice_root]
 branch slice_clk $tree_x $centre_y $trunk $rows
 puts [format "cts: slice H-tree of %d buffers, trunk at x %.2f um up to %.2f um" \
     [llength $tree_buffers] $tree_x $centre_y]
+
+# ----------------------------------------------------------------------------
+# Spine ladders and taps
+# ----------------------------------------------------------------------------
+# The slice flops settle 400 to 540 ps after their pin at the slow corner,
+# so the spine's register groups must start well after the H-tree leaves.
+# Beside each row leaf a ladder of BUFx4 rungs, about 26 ps apart, continues
+# from the leaf's input net. Every register group (each clock gate, and each
+# band of ungated flops) has a tap buffer of its own on one rung, and belongs
+# to the row nearest it.
+set ladder_cell  BUFx4_ASAP7_75t_L
+set tap_cell     BUFx4_ASAP7_75t_L
+set ladder_steps 32
+set first_rung   18
+
+set rungs {}
+foreach row $rows {
+    set net [dict get $row_nets $row]
+    set nets [list $net]
+    for {set step 1} {$step <= $ladder_steps} {incr step} {
+        set net [place_buffer $ladder_cell [format "spine_clk_row%d_rung%d" [lsearch $rows $row] $step] \
+            [expr {$tree_x - 4}] $row $net]
+        lappend nets $net
+    }
+    dict set rungs $row $nets
+}
+
+proc nearest_row {y} {
+    set best ""
+    foreach row $::rows {
+        if {$best eq "" || abs($row - $y) < abs($best - $y)} { set best $row }
+    }
+    return $best
+}
+
+# Ungated flops are grouped in bands of 50 um, so that each tap tree stays
+# compact and is balanced on its own.
+set band 50.0
+set groups {}
+foreach sink $spine_sinks {
+    set inst [$sink getInst]
+    set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
+    set row [nearest_row $y]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set name "spine_clk_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+        dict set groups $name [list $row [list $sink]]
+    } else {
+        set name [format "spine_clk_tap_ungated_%d" [expr {int($y / $band)}]]
+        if {[dict exists $groups $name]} {
+            dict set groups $name [list $row [concat [lindex [dict get $groups $name] 1] [list $sink]]]
+        } else {
+            dict set groups $name [list $row [list $sink]]
+        }
+    }
+}
+
+set tap_nets {}
+dict for {name group} $groups {
+    lassign $group row sinks
+    set rung [lindex [dict get $rungs $row] $first_rung]
+    set net [place_buffer $tap_cell $name [expr {$tree_x + 4}] $row $rung]
+    foreach sink $sinks { $sink connect $net }
+    lappend tap_nets [$net getName]
+}
+puts "cts: [dict size $groups] spine register groups on ladders of $ladder_steps rungs"
+
 global_connect
 detailed_placement
 foreach buffer $tree_buffers { $buffer setPlacementStatus FIRM }
+
+# ----------------------------------------------------------------------------
+# Group trees
+# ----------------------------------------------------------------------------
+# The builder makes a tree below every tap, below every clock gate and for
+# apb_pclk. LVT buffers, clock wires on M5 (set in open_stage). The net names
+# go in as one plain string, because a Tcl list braces the escaped bus names
+# and the builder then finds none of them (CTS-0056).
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} { lappend gated_nets [$output getName] }
+}
+set apb_net [[[$block findBTerm apb_pclk] getNet] getName]
+
+clock_tree_synthesis \
+    -clk_nets [join [concat $tap_nets $gated_nets $apb_net] " "] \
+    -root_buf BUFx4_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 40
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
@@ -128,6 +213,8 @@ foreach buffer $tree_buffers { $buffer setPlacementStatus FIRM }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -157,9 +244,13 @@ proc spine_clock_pins {} {
     return $pins
 }
 
+proc arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    foreach pin $pins { set sum [expr {$sum + [arrival $pin]}] }
     return [expr {$sum / [llength $pins]}]
 }
 
@@ -167,12 +258,11 @@ proc clock_report {file} {
     set internal_min [model_clock_path min_clock_tree_path]
     set internal_max [model_clock_path max_clock_tree_path]
 
-    set spine [lmap pin $::spine_pins { get_property $pin arrival_max_rise }]
+    set spine [lsort -real [lmap pin [spine_clock_pins] { arrival $pin }]]
     set pins {}
     foreach pin [get_pins u_slice*/clk] {
-        lappend pins [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        lappend pins [list [get_full_name $pin] [arrival $pin]]
     }
-    set spine [lsort -real $spine]
     set arrivals [lsort -real [lmap entry $pins { lindex $entry 1 }]]
     set flat_min [expr {min([lindex $spine 0], [lindex $arrivals 0] + $internal_min)}]
     set flat_max [expr {max([lindex $spine end], [lindex $arrivals end] + $internal_max)}]
@@ -183,6 +273,7 @@ proc clock_report {file} {
         "spine flops ([llength $spine])"       [lindex $spine 0] [lindex $spine end] \
         "slice clock pins ([llength $pins])"   [lindex $arrivals 0] [lindex $arrivals end] \
         "slice internal, model"                $internal_min $internal_max \
+        "slice flops, estimate"                [expr {[lindex $arrivals 0] + $internal_min}] [expr {[lindex $arrivals end] + $internal_max}] \
         "flat estimate, spine and slice flops" $flat_min $flat_max] {
         puts $out [format "%-40s %9.1f %9.1f %9.1f" $label $low $high [expr {$high - $low}]]
     }
@@ -191,20 +282,18 @@ proc clock_report {file} {
         puts $out [format "%-40s %9.1f" {*}$entry]
     }
     close $out
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
 }
 
-repair_clock_nets
-detailed_placement
-estimate_parasitics -placement
-
 # ----------------------------------------------------------------------------
-# Clock gates moved up the tree
+# Groups onto their rungs
 # ----------------------------------------------------------------------------
-# The builder hangs each clock gate on a leaf of the root tree and builds a
-# second tree below it, so gated flops were clocked up to 380 ps after the
-# ungated ones. Each gate's clock pin is moved to the net of its ancestor
-# buffer whose arrival, plus the delay of the gate and its own tree, comes
-# closest to the mean arrival at the ungated flops.
+# A group's depth runs from its tap input to the middle of its flops'
+# arrivals at the slow corner. Each tap is moved to the rung whose arrival
+# plus that depth comes closest to the middle of the slice flops' range.
+# Moving taps changes the rungs' loads, so the choice is repeated.
 proc clock_sinks_below {net} {
     set sinks {}
     set pending [list $net]
@@ -217,7 +306,7 @@ proc clock_sinks_below {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master]} {
                 lappend sinks [get_pins [$inst getName]/CLK]
-            } elseif {[regexp {^(BUF|ICG)} $master]} {
+            } elseif {[regexp {^(BUF|ICG|CLKBUF)} $master]} {
                 set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
                 if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
             }
@@ -226,107 +315,134 @@ proc clock_sinks_below {net} {
     return $sinks
 }
 
-set gates {}
-set gated {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || "core_clk" ni [get_property [get_property [get_pins [$inst getName]/CLK] clocks] full_name]} continue
-    set below [clock_sinks_below [[$inst findITerm GCLK] getNet]]
-    lappend gates [list $inst $below]
-    foreach pin $below { dict set gated [get_full_name $pin] 1 }
-}
-set spine_pins [spine_clock_pins]
-set ungated [lmap pin $spine_pins { expr {[dict exists $gated [get_full_name $pin]] ? [continue] : $pin} }]
-set ungated_mean [mean_arrival $ungated]
-puts [format "cts: %d clock gates, %d ungated spine flops at %.1f ps" [llength $gates] [llength $ungated] $ungated_mean]
-
-set moved 0
-foreach entry $gates {
-    lassign $entry gate below
-    if {![llength $below]} continue
-    set gate_pin [get_pins [$gate getName]/CLK]
-    set depth [expr {[mean_arrival $below] - [get_property $gate_pin arrival_max_rise]}]
-    set target [expr {$ungated_mean - $depth}]
-    set best [[$gate findITerm CLK] getNet]
-    set best_error [expr {abs([get_property $gate_pin arrival_max_rise] - $target)}]
-    set net $best
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-        set arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
-        if {abs($arrival - $target) < $best_error} {
-            set best $net
-            set best_error [expr {abs($arrival - $target)}]
-        }
-    }
-    if {$best ne [[$gate findITerm CLK] getNet]} {
-        [$gate findITerm CLK] disconnect
-        [$gate findITerm CLK] connect $best
-        incr moved
-    }
-}
-puts "cts: $moved clock gates moved up the tree"
-estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
-estimate_parasitics -placement
-clock_report $reports/clock_tree_gates.txt
-
-# ----------------------------------------------------------------------------
-# Slice pins against the spine flops
-# ----------------------------------------------------------------------------
-# A slice's flops see its pin arrival plus the clock tree path of its model.
-# Delay buffers go ahead of the H-tree root, or ahead of the spine tree's
-# root, until the middle of the slice's internal range meets the mean
-# arrival at the spine flops.
 set slice_clock_pins [get_pins u_slice*/clk]
-set internal [expr {([model_clock_path min_clock_tree_path] + [model_clock_path max_clock_tree_path]) / 2}]
-set spine_roots [lmap load [$root_net getITerms] {
-    expr {[$load getInst] eq [$block findInst slice_clk_root] ? [continue] : [[$load getInst] getName]}
-}]
-if {![llength $spine_roots]} {
-    error "cts: core_clk drives no spine tree"
+set internal_middle [expr {([model_clock_path min_clock_tree_path] + [model_clock_path max_clock_tree_path]) / 2}]
+set group_sinks {}
+dict for {name group} $groups {
+    dict set group_sinks $name [clock_sinks_below [[[$block findInst $name] findITerm Y] getNet]]
 }
-set spine_inputs [get_pins [lmap root $spine_roots { expr {"$root/A"} }]]
-report_worst_slack -max
-clock_report $reports/clock_tree_unbalanced.txt
 
-set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
-set first_offset ""
-for {set step 0} {$step < 40} {incr step} {
-    set offset [expr {[mean_arrival $slice_clock_pins] + $internal - [mean_arrival $spine_pins]}]
-    puts [format "cts: slice flops %+.1f ps from the spine flops" $offset]
-    if {$first_offset eq ""} { set first_offset $offset }
-    if {abs($offset) < 8 || $offset * $first_offset < 0} break
-    set inputs [expr {$offset < 0 ? [get_pins slice_clk_root/A] : $spine_inputs}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $inputs 0]] \
-        -load_pins $inputs -location [list [expr {$port_x + ($offset < 0 ? 3 : -3)}] $port_y] \
-        -buffer_name clock_delay_$step -net_name clock_delay_$step
-    # insert_buffer names a buffer of its own choice where a net has one load.
-    set delay [[[sta::sta_to_db_pin [lindex $inputs 0]] getNet] getFirstOutput]
-    if {$offset > 0} { set spine_inputs [get_pins [[$delay getInst] getName]/A] }
+# Middle of a group's arrivals
+proc group_middle {name} {
+    set times [lmap pin [dict get $::group_sinks $name] { arrival $pin }]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Arrival at a rung net, read at any of its loads
+proc rung_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return [arrival [get_pins [[$iterm getInst] getName]/A]] }
+    }
+    return ""
+}
+
+# Each tap to the rung nearest its target, keeping its rung unless another
+# is better by 3 ps
+proc choose_rungs {target} {
+    set moved 0
+    dict for {name group} $::groups {
+        set tap [[ord::get_db_block] findInst $name]
+        set depth [expr {[group_middle $name] - [arrival [get_pins $name/A]]}]
+        set best [[$tap findITerm A] getNet]
+        set best_error [expr {abs([group_middle $name] - $target) - 3.0}]
+        foreach net [dict get $::rungs [lindex $group 0]] {
+            set time [rung_arrival $net]
+            if {$time eq ""} continue
+            if {abs($time + $depth - $target) < $best_error} {
+                set best $net
+                set best_error [expr {abs($time + $depth - $target)}]
+            }
+        }
+        if {$best ne [[$tap findITerm A] getNet]} {
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $best
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# Rungs are 25 ps apart, so a tap that stays more than 6 ps off its target
+# is then sized one step up (earlier) or down (later). A tap is sized in one
+# direction only, to avoid chasing the changing rung loads.
+set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tap_trend {}
+proc size_taps {target} {
+    set sized 0
+    dict for {name group} $::groups {
+        set tap [[ord::get_db_block] findInst $name]
+        set error [expr {[group_middle $name] - $target}]
+        set size [lsearch $::tap_sizes [[$tap getMaster] getName]]
+        set step [expr {$error > 6 ? 1 : $error < -6 ? -1 : 0}]
+        if {$step == 0 || ($step > 0 && $size == [llength $::tap_sizes] - 1) || ($step < 0 && $size == 0)} continue
+        if {[dict exists $::tap_trend $name] && [dict get $::tap_trend $name] != $step} continue
+        dict set ::tap_trend $name $step
+        $tap swapMaster [[ord::get_db] findMaster [lindex $::tap_sizes [expr {$size + $step}]]]
+        incr sized
+    }
+    return $sized
+}
+
+set target [expr {[mean_arrival $slice_clock_pins] + $internal_middle}]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved [choose_rungs $target]
     estimate_parasitics -placement
+    puts [format "cts: rung pass %d, %d taps moved, target %.1f ps" $pass $moved $target]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set sized [size_taps $target]
+    estimate_parasitics -placement
+    set moved [choose_rungs $target]
+    estimate_parasitics -placement
+    puts [format "cts: size pass %d, %d taps sized, %d moved" $pass $sized $moved]
 }
 
+# ----------------------------------------------------------------------------
+# Ladder tops
+# ----------------------------------------------------------------------------
+# Rungs above the highest tap of each ladder are removed.
+set removed 0
+foreach row $rows {
+    set nets [dict get $rungs $row]
+    set last 0
+    for {set step 1} {$step < [llength $nets]} {incr step} {
+        foreach iterm [[lindex $nets $step] getITerms] {
+            if {[$iterm isInputSignal] && [string match spine_clk_tap_* [[$iterm getInst] getName]]} { set last $step }
+        }
+    }
+    for {set step [expr {[llength $nets] - 1}]} {$step > $last} {incr step -1} {
+        set net [lindex $nets $step]
+        set rung [[$net getFirstOutput] getInst]
+        set tree_buffers [lsearch -all -inline -not -exact $tree_buffers $rung]
+        odb::dbInst_destroy $rung
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    dict set rungs $row [lrange $nets 0 $last]
+}
+puts "cts: $removed unused rungs removed"
+
+# Resized taps overlap their neighbours until legalized
+foreach buffer $tree_buffers { $buffer setPlacementStatus PLACED }
 detailed_placement
+foreach buffer $tree_buffers { $buffer setPlacementStatus FIRM }
 estimate_parasitics -placement
 
 report_worst_slack -max
+report_worst_slack -min
+report_tns
 clock_report $reports/clock_tree_before_repair.txt
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Hold is repaired at both corners with a margin for the flat run. Hold
-# repair may not cost setup.
+# repair may not cost setup. The last setup pass keeps every buffer, since
+# its buffer removal took out hold buffers and left the stream inputs 8 ps
+# short of hold.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
