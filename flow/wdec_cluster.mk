@@ -64,7 +64,8 @@ cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/powe
 cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl $(CLUSTER_COMMON)
 cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl $(CLUSTER_COMMON)
 cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl $(CLUSTER_COMMON)
-cluster_inputs_final        = $(CLUSTER_DIR)/route.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
+cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/eco.tcl $(CLUSTER_COMMON)
+cluster_inputs_final        = $(CLUSTER_DIR)/eco.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
 cluster_inputs_gds          = $(CLUSTER_DIR)/final.stamp flow/scripts/stream_gds.sh $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_DIR)/final.gds
 
 cluster_script_scan      = scan.tcl
@@ -78,6 +79,7 @@ cluster_script_detail    = detail.tcl
 cluster_script_cts          = cluster_cts.tcl
 cluster_script_global_route = cluster_route.tcl
 cluster_script_route        = cluster_detail_route.tcl
+cluster_script_eco          = eco.tcl
 cluster_script_final        = finish.tcl
 
 $(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_ABSTRACT)
@@ -93,7 +95,8 @@ $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports
 $(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS)
 $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
-$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/route.stamp
+$(CLUSTER_DIR)/eco.stamp:          $(CLUSTER_DIR)/route.stamp
+$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/eco.stamp
 $(CLUSTER_DIR)/gds.stamp:          $(CLUSTER_DIR)/final.stamp
 
 $(CLUSTER_DIR)/scan.odb:      $(CLUSTER_DIR)/synth.v
@@ -107,7 +110,8 @@ $(CLUSTER_DIR)/detail.odb:    $(CLUSTER_DIR)/repair.odb
 $(CLUSTER_DIR)/cts.odb:          $(CLUSTER_DIR)/detail.odb
 $(CLUSTER_DIR)/global_route.odb: $(CLUSTER_DIR)/cts.odb
 $(CLUSTER_DIR)/route.odb:        $(CLUSTER_DIR)/global_route.odb
-$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/route.odb
+$(CLUSTER_DIR)/eco.odb:          $(CLUSTER_DIR)/route.odb
+$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -168,6 +172,7 @@ cluster_ir:        $(CLUSTER_DIR)/reports/ir.txt
 cluster_cts:          $(CLUSTER_DIR)/cts.odb
 cluster_global_route: $(CLUSTER_DIR)/global_route.odb
 cluster_route:        $(CLUSTER_DIR)/route.odb
+cluster_eco:          $(CLUSTER_DIR)/eco.odb
 cluster_final:        $(CLUSTER_DIR)/final.odb
 cluster_gds:          $(CLUSTER_DIR)/final.gds
 

@@ -225,7 +225,9 @@ judge scan_flops [expr {![llength $plain_flops] && [llength $flops]}] \
     "[llength $flops] scan flops, [llength $plain_flops] flops without scan"
 
 # Each chain is followed from scan_in[k] through SI and QN to scan_out[k],
-# across the buffers and inverters that repair put on its nets.
+# across the buffers and inverters that repair put on its nets. At the
+# cluster a chain enters a slice at its scan_in[j] and goes on from the same
+# slice's scan_out[j].
 proc chain_fanout {net} {
     set scan_inputs {}
     set ports {}
@@ -240,8 +242,11 @@ proc chain_fanout {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend scan_inputs $inst
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend scan_inputs [list $inst QN]
+            } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                lappend scan_inputs [list $inst "scan_out\[$index\]"]
             } elseif {[regexp {^(BUF|INV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
@@ -254,6 +259,7 @@ proc chain_fanout {net} {
 
 set chains 0
 set on_chain 0
+set crossed 0
 set broken {}
 while {[set port [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
     set net [$port getNet]
@@ -264,11 +270,16 @@ while {[set port [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
         lassign [chain_fanout $net] next ports
         if {"scan_out\[$chains\]" in $ports} { set ended 1 }
         if {[llength $next] != 1} break
-        set flop [lindex $next 0]
+        lassign [lindex $next 0] flop output
         if {$flop in $visited} break
         lappend visited $flop
-        incr length
-        set net [[$flop findITerm QN] getNet]
+        if {[[$flop getMaster] isBlock]} {
+            incr crossed
+        } else {
+            incr length
+        }
+        set net [[$flop findITerm $output] getNet]
+        if {$net eq "NULL"} break
     }
     if {$length == 0 || !$ended} {
         lappend broken "chain $chains stops after $length flops"
@@ -278,7 +289,7 @@ while {[set port [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
 }
 set inner [expr {$level eq "wdec_cluster" ? "spine " : ""}]
 judge scan_chains [expr {![llength $broken] && $on_chain == [llength $flops]}] \
-    [expr {[llength $broken] ? [join $broken {, }] : "$chains chains hold all $on_chain ${inner}scan flops"}]
+    [expr {[llength $broken] ? [join $broken {, }] : "$chains chains hold all $on_chain ${inner}scan flops and cross $crossed slice chains"}]
 
 puts "$passed passed, $failed failed"
 if {$failed} { exit 1 }
