@@ -59,6 +59,15 @@ scan_shift_selftest: build/wdec_slice/final.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --selftest --out build/scan_shift/selftest wdec_slice \
 	    build/wdec_slice/final.odb
 
+# Idle against full-load standard-cell power of slice 0, from the idle and
+# workload runs on the final slice netlist with extracted parasitics.
+.PHONY: idle_power idle_power_selftest
+idle_power: build/wdec_slice/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/idle_power.sh --out build/idle_power
+
+idle_power_selftest: build/wdec_slice/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/idle_power.sh --selftest --out build/idle_power_selftest
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------

@@ -113,3 +113,30 @@ was not produced by that run.
      - --
      - spine 6,359 (33,406 cells)
      - ``cluster_first_tree.rst`` (block count pipelined, north reset)
+   * - cluster-p4
+     - detailed placement
+     - +2.2
+     - 0
+     - --
+     - --
+     - --
+     - spine (27,819 cells after synthesis)
+     - ``cluster_second_tree.rst`` (second reset stage, placed repair)
+   * - cluster-c4
+     - clock tree
+     - -94.5
+     - -1,123
+     - +0.9
+     - --
+     - --
+     - 3,610 hold buffers
+     - ``cluster_second_tree.rst`` (H-tree and spine ladders)
+   * - slice-c3
+     - clock tree
+     - +15.8
+     - 0
+     - -20.5
+     - --
+     - --
+     - 64,086 cells, 3,041 hold buffers
+     - ``slice_third_route.rst`` (transpose SRAMs paired by set)

@@ -49,6 +49,12 @@ step slice_place  make slice_place FLOW_THREADS=8
 step slice_check  make slice_check_place
 step slice_early  signoff run signoff/wdec_slice.toml --early build/wdec_slice/place.odb --out $out/slice_early -j 8
 
+# The chains are stitched at placement, so they are shifted there, and the
+# self-test breaks one to see the check fail.
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+step slice_scan_shift     scripts/scan_shift.sh --out $out/scan_shift wdec_slice build/wdec_slice/place.odb
+step slice_scan_selftest  scripts/scan_shift.sh --selftest --out $out/scan_selftest wdec_slice build/wdec_slice/place.odb
+
 # ----------------------------------------------------------------------------
 # Cluster synthesis and its constraints
 # ----------------------------------------------------------------------------

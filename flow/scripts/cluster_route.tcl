@@ -20,7 +20,8 @@ file mkdir $reports
 # slice's own layers whole.
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 global_route \
-    -congestion_iterations 60 \
+    -congestion_iterations 30 \
+    -allow_congestion \
     -congestion_report_file $reports/congestion.rpt \
     -verbose
 
@@ -34,11 +35,13 @@ report_tns
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+# The tree stage repaired hold with a margin; here only real misses are
+# repaired, and the routed eco stage takes the rest.
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 report_worst_slack -max

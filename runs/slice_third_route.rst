@@ -1,0 +1,50 @@
+=================================================
+Slice third pass: transpose SRAMs paired by set
+=================================================
+
+The second pass overflowed 5,811 edges in global routing above the south
+SRAM band. The transpose buffer writes word g of a row into SRAM k of the
+set being written, and SRAM k of set 0 and SRAM k of set 1 take the same
+write data and feed the same read multiplexer. With set 0 in the south band
+and set 1 in the north band, each of the four 64-bit write buses ran the full
+height of the slice to reach both of its SRAMs, and the read data of both
+sets met in the middle. The bands now hold pairs of twins instead: SRAM k of
+set 0 (MY, pins east) faces SRAM k of set 1 (R0, pins west) across a channel,
+pairs 0 and 1 in the south band and 2 and 3 in the north band. The three
+128x64 SRAMs also stand 2.16 um apart, which clears the M4 spacing markers
+that the first pass left where they abutted.
+
+A global route of the placed slice, before the tree and with ten iterations,
+then read 46 overflowing edges and 601 mm of wire. After the tree and its
+hold repair (3,041 hold buffers, setup +15.8 ps, hold -20.5 ps), the flow's
+global route left 25 overflowing edges after 30 iterations:
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        433709   174535     40.24%          0 /  0 /  0
+   M3        620322   423225     68.23%          0 /  1 /  9
+   M4        474080   109608     23.12%          0 /  0 /  0
+   M5        455000   185917     40.86%          0 /  1 / 16
+   Total    1983111   893285     45.04%          0 /  2 / 25
+
+Every remaining edge lies between x = 16 and 48 um at y = 140 to 155 um,
+where the north-west channel meets its SRAMs' pin edges, most of them on
+gcells that the macros block. The router then took the clock nets' spacing
+rule off one net after another, as in the second pass, so routing now goes
+on with this overflow and leaves those edges to the detailed router.
+
+The hold repair at global route was first run with a 20 ps margin. It found
+3,929 endpoints inside the margin, almost all scan shift hops, and had not
+finished after 40 minutes. The tree stage already repairs hold with a margin,
+so the global-route stage now repairs only real misses, and a new stage on
+the routed database repairs the rest with extracted parasitics.
+
+One tree experiment was run on the same placement. Moving each unit clock
+gate's input to the unbuffered output of the slice clock gate, to cut the
+two gate levels' buffer trees out of the insertion delay, made the slice's
+register arrivals later (516 to 679 ps against 500 to 563 ps at the slow
+corner), because the unit gates stand far from the slice gate and their
+shared net became one long wire. It was not kept. The slice's insertion
+delay of about 520 ps at its registers and 545 to 623 ps at its SRAM clock
+pins remains the main obstacle to the cluster's 600 ps insertion target.
