@@ -64,8 +64,7 @@ cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/powe
 cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl $(CLUSTER_COMMON)
 cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl $(CLUSTER_COMMON)
 cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl $(CLUSTER_COMMON)
-cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/eco.tcl $(CLUSTER_COMMON)
-cluster_inputs_final        = $(CLUSTER_DIR)/eco.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
+cluster_inputs_final        = $(CLUSTER_DIR)/route.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
 cluster_inputs_gds          = $(CLUSTER_DIR)/final.stamp flow/scripts/stream_gds.sh $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_DIR)/final.gds
 
 cluster_script_scan      = scan.tcl
@@ -79,7 +78,6 @@ cluster_script_detail    = detail.tcl
 cluster_script_cts          = cluster_cts.tcl
 cluster_script_global_route = cluster_route.tcl
 cluster_script_route        = cluster_detail_route.tcl
-cluster_script_eco          = eco.tcl
 cluster_script_final        = finish.tcl
 
 $(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_ABSTRACT)
@@ -95,8 +93,7 @@ $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports
 $(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS)
 $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
-$(CLUSTER_DIR)/eco.stamp:          $(CLUSTER_DIR)/route.stamp
-$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/eco.stamp
+$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/route.stamp
 $(CLUSTER_DIR)/gds.stamp:          $(CLUSTER_DIR)/final.stamp
 
 $(CLUSTER_DIR)/scan.odb:      $(CLUSTER_DIR)/synth.v
@@ -110,8 +107,7 @@ $(CLUSTER_DIR)/detail.odb:    $(CLUSTER_DIR)/repair.odb
 $(CLUSTER_DIR)/cts.odb:          $(CLUSTER_DIR)/detail.odb
 $(CLUSTER_DIR)/global_route.odb: $(CLUSTER_DIR)/cts.odb
 $(CLUSTER_DIR)/route.odb:        $(CLUSTER_DIR)/global_route.odb
-$(CLUSTER_DIR)/eco.odb:          $(CLUSTER_DIR)/route.odb
-$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/eco.odb
+$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/route.odb
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -172,7 +168,6 @@ cluster_ir:        $(CLUSTER_DIR)/reports/ir.txt
 cluster_cts:          $(CLUSTER_DIR)/cts.odb
 cluster_global_route: $(CLUSTER_DIR)/global_route.odb
 cluster_route:        $(CLUSTER_DIR)/route.odb
-cluster_eco:          $(CLUSTER_DIR)/eco.odb
 cluster_final:        $(CLUSTER_DIR)/final.odb
 cluster_gds:          $(CLUSTER_DIR)/final.gds
 
@@ -188,3 +183,10 @@ cluster_check: $(CLUSTER_DIR)/detail.odb
 .PHONY: cluster_sources
 cluster_sources: $(CLUSTER_DIR)/pdn.odb
 	python3 scripts/bump_sources.py $(CLUSTER_DIR)/bumps.txt signoff/wdec_cluster.sources.toml
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics for flat timing
+# ----------------------------------------------------------------------------
+$(CLUSTER_DIR)/final.spef: $(CLUSTER_DIR)/final.odb flow/scripts/write_spef.tcl
+	$(CLUSTER_ENV) $(OPENROAD_RUN) flow/scripts/write_spef.tcl > $(CLUSTER_DIR)/logs/spef.log 2>&1 \
+	    || { tail -20 $(CLUSTER_DIR)/logs/spef.log; exit 1; }

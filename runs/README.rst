@@ -140,3 +140,12 @@ was not produced by that run.
      - --
      - 64,086 cells, 3,041 hold buffers
      - ``slice_third_route.rst`` (transpose SRAMs paired by set)
+   * - slice-r3
+     - detailed routing
+     - +58.5 (extracted)
+     - 0
+     - -73.8
+     - 25
+     - 20
+     - 64,556 cells
+     - ``slice_third_route.rst`` (routed on the committed RTL; ECO stopped)

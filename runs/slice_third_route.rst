@@ -48,3 +48,32 @@ corner), because the unit gates stand far from the slice gate and their
 shared net became one long wire. It was not kept. The slice's insertion
 delay of about 520 ps at its registers and 545 to 623 ps at its SRAM clock
 pins remains the main obstacle to the cluster's 600 ps insertion target.
+
+Detailed routing (6 threads) took 56 minutes and 21.5 GB. The violation count
+fell to 6 by the tenth iteration, rose again when the router widened its
+search, and ended at 20 after 57 iterations, all of them M4 shorts where
+nets reach into the north-west channel's SRAMs (``g_sram[2]`` and
+``g_sram[6]``), against their obstruction and their M4 supply pins:
+
+::
+
+   iterations  0-9   19952  2297  1521  90  56  54  54  8  8  6
+   iterations 10-57  6 ... 36 ... 20 (final)
+
+   violation type: Short
+     srcs: inst:u_transpose/g_sram[2].u_sram/u_macro net:net8374
+     bbox = (10.2130, 183.3120) - (10.3550, 183.3360) on Layer M4
+
+These are the same gcells where global routing left its overflow, so the
+north-west channel needs fewer cells or a wider mouth in the next pass. With
+extracted parasitics the routed slice read setup +58.5 ps and hold -73.8 ps
+(510 endpoints, mostly scan shift hops and input-port registers).
+
+A routed hold ECO was then tried: extraction, ``repair_timing -hold`` with a
+5 ps margin (hold went to -46.5 ps, the rest on input-port registers, whose
+repair would cost their setup budget), and an incremental reroute of the 541
+nets on new or moved cells. The incremental global route could not restore
+the guides of many nets from the database (GRT-0304), and the detailed
+router then counted 1,655,423 violations at 60% of its first pass, in
+25.9 GB. It was stopped, and the final stage takes the routed database as it
+is. The hold misses stand in the sign-off run.
