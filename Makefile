@@ -59,6 +59,24 @@ scan_shift_selftest: build/wdec_slice/final.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh --selftest --out build/scan_shift/selftest wdec_slice \
 	    build/wdec_slice/final.odb
 
+# Flat timing across both levels, each mode at the slow and fast corners,
+# and the flat clock skew and insertion delay.
+FLAT_FILES = SLICE_NETLIST=build/wdec_slice/final.v SLICE_SPEF=build/wdec_slice/final.spef \
+    CLUSTER_NETLIST=build/wdec_cluster/final.v CLUSTER_SPEF=build/wdec_cluster/final.spef \
+    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=build/flat
+
+.PHONY: flat_timing
+flat_timing: build/wdec_slice/final.spef build/wdec_cluster/final.spef
+	@mkdir -p build/flat
+	status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(FLAT_FILES) MODE=$$mode CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl \
+	        > build/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep 'flat_timing:' build/flat/$${mode}_$$corner.log; \
+	done; done; \
+	python3 scripts/clock_targets.py build/flat/summary_func_slow.txt || status=1; \
+	exit $$status
+
 # Idle against full-load standard-cell power of slice 0, from the idle and
 # workload runs on the final slice netlist with extracted parasitics.
 .PHONY: idle_power idle_power_selftest
