@@ -149,3 +149,12 @@ was not produced by that run.
      - 20
      - 64,556 cells
      - ``slice_third_route.rst`` (routed on the committed RTL; ECO stopped)
+   * - slice-s2
+     - sign-off (whole run)
+     - -23.7
+     - -80.4
+     - -29.0
+     - --
+     - 0 judged
+     - 24,732 die, 9,258 cells (um2)
+     - ``slice_third_route.rst`` (SIGNOFF FAIL; misses in the pending list)

@@ -77,3 +77,75 @@ the guides of many nets from the database (GRT-0304), and the detailed
 router then counted 1,655,423 violations at 60% of its first pass, in
 25.9 GB. It was stopped, and the final stage takes the routed database as it
 is. The hold misses stand in the sign-off run.
+
+Sign-off run slice-s2
+---------------------
+
+The whole sign-off run of this layout (``signoff run signoff/wdec_slice.toml
+-j 8``, 14 minutes) ended as below. Checks that failed only on a pending row
+that no longer applied (structure, equivalence, power, DRC, mutants, goals)
+pass on their own items, and their rows were removed from the pending list.
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  size         2 of 2 items passed, 34 s
+   FAIL  structure    6 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 70 s
+   OPEN  electrical   7 of 13 items passed, 152 s
+   PASS  parasitics   3 of 3 items passed, 153 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  corners      11 of 11 items passed, 156 s
+   OPEN  slack        29 of 36 items passed, 158 s
+   PASS  crossings    2 of 2 items passed, 174 s
+   PASS  grid         7 of 7 items passed, 186 s
+   FAIL  lvs          6 of 7 items passed, 190 s
+   FAIL  equiv        6 of 7 items passed, 221 s
+   PASS  exceptions   3 of 3 items passed, 284 s
+   PASS  bench        14 of 14 items passed, 284 s
+   PASS  constrained  19 of 19 items passed, 284 s
+   OPEN  clocks       8 of 10 items passed, 284 s
+   PASS  sdc          20 of 20 items passed, 284 s
+   PASS  macros       11 of 11 items passed, 614 s
+   OPEN  routing      4 of 6 items passed, 684 s
+   FAIL  drc          3 of 4 items passed, 709 s
+   OPEN  rtl          5 of 6 items passed, 738 s
+   FAIL  power        3 of 4 items passed, 754 s
+   OPEN  gatesim      0 of 22 items passed, 758 s
+   FAIL  mutants      2 of 3 items passed, 816 s
+   OPEN  ir           1 of 2 items passed, 842 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   FAIL  goals        0 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   OPEN  record       0 of 1 items passed, 0 s
+
+   figures: bench_weights_per_cycle=64 bench_steady_start_ns=885.9 bench_steady
+   _end_ns=2734.1 bench_cycles=3185 bench_idle_start_ns=128.8 bench_idle_end_ns
+   =2858.8 bench_single_slice_beats_per_cycle=0.148 synth_cells=60768 die_area_
+   um2=24732 core_area_um2=23977 cell_area_um2=9257.5 wire_length_um=5.1724e+05
+    power_mw=80.466 period_ns=0.909 setup_slack_ns=-0.023653 hold_slack_ns=-0.0
+   29044 timed_endpoints=42116 exceptions=1 excepted_endpoints=0
+   SIGNOFF FAIL wdec_slice (not signed off): 14 passed; failed: mutants, equiv,
+    structure, power, drc, lvs, goals; open: gatesim, rtl, routing, ir, slack, 
+   clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels
+   , faults
+
+The gate-level runs all stop at cycle 0: the spine's feeder checks its
+credit count whenever its reset register reads low, and with registers
+started at random values that happens before the first reset. The RTL bench
+starts registers at zero, so it never sees this. The checks need to wait for
+the first reset; that is an RTL change for the next pass, which rebuilds the
+cluster. The register comparison against the RTL (830 of 9,914 registers)
+has not been diagnosed yet; the equivalence of the synthesized and final
+netlists passes.
+
+The project's own checks on the same layout: both scan chains shift 5,027
+flops end to end (10,054 of 10,054 scan flops, 131 s); hold buffers are 3.43%
+of standard-cell area and SLVT cells 18.59% of cells; the floorplan check
+passes all items but utilization, 54.1% on the plan's measure against
+52 +/- 2, since the tree and repairs added about 6% to the area that the
+outline allowed 2% for.

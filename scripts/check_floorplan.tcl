@@ -225,9 +225,9 @@ judge scan_flops [expr {![llength $plain_flops] && [llength $flops]}] \
     "[llength $flops] scan flops, [llength $plain_flops] flops without scan"
 
 # Each chain is followed from scan_in[k] through SI and QN to scan_out[k],
-# across the buffers and inverters that repair put on its nets. At the
-# cluster a chain enters a slice at its scan_in[j] and goes on from the same
-# slice's scan_out[j].
+# across the buffers, inverters and hold delay cells that repair put on its
+# nets. At the cluster a chain enters a slice at its scan_in[j] and goes on
+# from the same slice's scan_out[j].
 proc chain_fanout {net} {
     set scan_inputs {}
     set ports {}
@@ -247,7 +247,7 @@ proc chain_fanout {net} {
                 lappend scan_inputs [list $inst QN]
             } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend scan_inputs [list $inst "scan_out\[$index\]"]
-            } elseif {[regexp {^(BUF|INV)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
                 }
