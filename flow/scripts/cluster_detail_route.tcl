@@ -12,11 +12,9 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-# The layer range is given again, so that no signal wire reaches the M8 and
-# M9 power mesh.
+# open_stage set the signal layers to M2 up to TOP_LAYER, so that no signal
+# wire reaches the M8 and M9 power mesh.
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $::env(TOP_LAYER) \
     -output_drc $reports/route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
