@@ -5,9 +5,8 @@ Weight Decompression Cluster: Design Review
 1. Findings
 ===========
 
-The architecture was reviewed before design work by reviewers who had only the
-requirements and the architecture, and a second reading later added three
-cases. Each finding below was worked as a concrete failing case, and the
+The findings R1 to R8 come from the review of the architecture before design
+work, and a later reading of the design added three cases, S1 to S3. Each finding below was worked as a concrete failing case, and the
 design was changed where the case held. Testbench runs are named by their
 ``+test`` argument. A run or script marked planned is not yet written.
 
@@ -79,8 +78,11 @@ design was changed where the case held. Testbench runs are named by their
      - Each rail has its own 50 um bump grid, offset by 25 um. The split is
        0.5% in the slice and 2.0% at the top, with wide M8 and M9 straps.
      - early IR analysis of the placed cluster (``make cluster_ir``), which
-       reads 6.6% on VDD at the slice feed points and 2.5% at spine cells, so
-       the top share is still missed; sign-off ``ir`` at both levels
+       read 6.6% on VDD at the slice feed points and 2.5% at spine cells in
+       its first pass, so the top share is still missed; sign-off ``ir`` at
+       both levels, which now feeds each rail at its bumps alone
+       (``signoff/wdec_cluster.sources.toml``); the slice reads 0.548% on VSS
+       in slice-s2
    * - R6
      - An APB access to a core register during a core-only reset waited for an
        acknowledge held in reset, so ``apb_pready`` stayed low and the bus
@@ -99,8 +101,9 @@ design was changed where the case held. Testbench runs are named by their
      - minor
      - Every top-level chain starts and ends on a register in the north strip
        on the port registers' clock branch.
-     - scan shift simulation through every chain (planned); sign-off timing in
-       mode ``shift``
+     - scan shift simulation through every chain (``make scan_shift``; both
+       slice chains pass on the final slice, the cluster chains on a stitched
+       but unplaced database); sign-off timing in mode ``shift``
    * - R8
      - Sign-off's utilization counts the macros and reads about 75% on an
        outline that is 52% on the specified measure, so a check built on the
