@@ -49,7 +49,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Clock-pin slew at TT | <= 60 ps | 327 ps on 60 pins of one leaf net | slice-s2 |
 | Hold-fix buffers | <= 10% of cell area | 3.43%, slice final | slice-r3, `scripts/cell_shares.tcl` |
 | SLVT share | <= 28% of cells | 18.59%, slice final | slice-r3, `scripts/cell_shares.tcl` |
-| Idle standard-cell power | <= 15% of full load | 3.71% on the slice after its tree (placement parasitics) | `scripts/idle_power.sh` |
+| Idle standard-cell power | <= 15% of full load | 3.65% on slice 0 (1.657 against 45.440 mW, TT, extracted) | slice-r3, `make idle_power` |
 | Slice power, workload | | 80.5 mW (SRAMs estimated) | slice-s2 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.548% VSS; top not run with bump feeds | slice-s2 |
 | Scan chains | every chain shifts | both slice chains, 5,027 flops each | slice-r3, `make slice_scan_shift` |
