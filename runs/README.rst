@@ -158,3 +158,21 @@ was not produced by that run.
      - 0 judged
      - 24,732 die, 9,258 cells (um2)
      - ``slice_third_route.rst`` (SIGNOFF FAIL; misses in the pending list)
+   * - cluster-c5
+     - clock tree
+     - -110.0
+     - --
+     - +8.7
+     - --
+     - --
+     - 5,384 hold buffers
+     - ``cluster_second_tree.rst`` (routed slice views)
+   * - cluster-r1
+     - detailed routing (running)
+     - +5.2 (global route)
+     - 0
+     - +0.2
+     - 0
+     - 16,518 after pass 0
+     - --
+     - ``cluster_second_tree.rst``

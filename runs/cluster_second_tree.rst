@@ -64,3 +64,23 @@ against 100). The trunk alone takes 477 ps for 750 um of M5 at the slow
 corner, and the slice's own spread of 142 ps is over the skew target by
 itself, so both need a shorter slice tree first. The estimate rests on the
 slice model; the flat figures come from the routed run.
+
+The same tree was then built in the make flow against the routed slice's
+views (cluster-c5). The views give the slice 266 to 391 ps from its clock pin
+to its registers at the slow corner, against 399 to 541 ps in the models
+written after the slice's tree, so the taps settled earlier:
+
+::
+
+   group                                          min_ps    max_ps spread_ps
+   spine flops (11279)                             763.5     831.1      67.6
+   slice clock pins (8)                            463.7     464.8       1.1
+   slice internal, model                           266.3     390.9     124.7
+   flat estimate, spine and slice flops            730.0     855.8     125.8
+
+After the tree, setup read -110.0 ps and hold +8.7 ps, with 5,384 hold
+buffers. Global routing (cluster-r1) found no overflow on any layer, and its
+repair took setup from -10.4 ps to +5.2 ps and hold from -10.0 ps to +0.2 ps.
+Detailed routing started from 16,518 violations after its first pass, and had
+4,784 left at 80% of the second, 45 minutes in, when these figures were
+written; it had not finished in this pass.

@@ -19,8 +19,9 @@ east edge, and the ports on the west edge, which faces the spine.
 
 **Status: not signed off.** Both levels are at full size. The slice is routed
 on the committed RTL and has had a whole sign-off run (slice-s2, SIGNOFF FAIL
-with every miss listed). The cluster is placed, its clock tree converges, and
-it was being routed when these figures were taken; it has had no sign-off run.
+with every miss listed). The cluster is placed, its clock tree converges, its
+global route has no overflow, and its detailed routing had not finished when
+these figures were taken; it has had no sign-off run.
 Every open item stands in `signoff/pending` with its figure. RTL freeze is not
 declared.
 
@@ -40,12 +41,12 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup at SS, slice | >= 0 | -23.7 ps (4 endpoints) | slice-s2 |
 | Hold at FF, slice | >= 0 | -29.0 ps (69 endpoints) | slice-s2 |
 | Setup at SS, cluster placed | >= -45 ps | +2.2 ps after repair (-134.6 before) | cluster-p4 |
-| Setup at SS, cluster after tree | >= 0 | -94.5 ps, placement parasitics | cluster-c4 |
+| Setup at SS, cluster after tree | >= 0 | -110.0 ps after the tree, +5.2 ps after global-route repair | cluster-c5, cluster-r1 |
 | Global routing overflow | 0 | slice 25, cluster 0 | slice-r3, cluster-r1 |
 | Router markers, slice | 0 | 22 M4 shorts on two nets | slice-s2 |
 | DRC, slice | no class beyond a stock block's | passed | slice-s2 |
-| Skew, flat | <= 100 ps | 143 ps estimate (slice alone 142 ps) | cluster-c4 |
-| Insertion delay, flat | <= 600 ps | 1,019 ps estimate | cluster-c4 |
+| Skew, flat | <= 100 ps | 126 ps estimate from the slice views (slice alone 125 ps) | cluster-c5 |
+| Insertion delay, flat | <= 600 ps | 856 ps estimate from the slice views | cluster-c5 |
 | Clock-pin slew at TT | <= 60 ps | 327 ps on 60 pins of one leaf net | slice-s2 |
 | Hold-fix buffers | <= 10% of cell area | 3.43%, slice final | slice-r3, `scripts/cell_shares.tcl` |
 | SLVT share | <= 28% of cells | 18.59%, slice final | slice-r3, `scripts/cell_shares.tcl` |
