@@ -149,3 +149,13 @@ of standard-cell area and SLVT cells 18.59% of cells; the floorplan check
 passes all items but utilization, 54.1% on the plan's measure against
 52 +/- 2, since the tree and repairs added about 6% to the area that the
 outline allowed 2% for.
+
+The two shorted nets were traced afterwards. ``net8374`` joins two long-wire
+buffers that repair placed on either side of the north-west channel's MY
+SRAM (at x = 5.5 um below it and at x = 18.4 um beside its pin edge), and
+``u_transpose/sram_wdata[111]`` runs to a hold buffer at that channel's other
+SRAM. Global routing, allowed to finish with overflow, left their guides on
+M4 over the SRAMs, whose M4 is blocked, and the detailed router followed
+them into the macros' supply pins. The next pass has to clear that overflow
+rather than leave it to the detailed router, by keeping repair buffers out of
+the channel mouth or thinning the logic there.
