@@ -168,11 +168,11 @@ was not produced by that run.
      - 5,384 hold buffers
      - ``cluster_second_tree.rst`` (routed slice views)
    * - cluster-r1
-     - detailed routing (running)
-     - +5.2 (global route)
+     - GDS
+     - +41.6 (extracted)
      - 0
-     - +0.2
+     - -78.9
      - 0
-     - 16,518 after pass 0
-     - --
+     - 0
+     - 6,901 spine (40,601 cells)
      - ``cluster_second_tree.rst``

@@ -81,6 +81,11 @@ written after the slice's tree, so the taps settled earlier:
 After the tree, setup read -110.0 ps and hold +8.7 ps, with 5,384 hold
 buffers. Global routing (cluster-r1) found no overflow on any layer, and its
 repair took setup from -10.4 ps to +5.2 ps and hold from -10.0 ps to +0.2 ps.
-Detailed routing started from 16,518 violations after its first pass, and had
-4,784 left at 80% of the second, 45 minutes in, when these figures were
-written; it had not finished in this pass.
+Detailed routing went from 16,518 violations after its first pass to 2,057,
+1,639, 73, 6, 6 and 0 after the seventh, in 69 minutes at 6 threads.
+With extracted parasitics the routed cluster read setup +41.6 ps and hold
+-78.9 ps; no hold repair follows routing yet. The final spine holds 40,601
+cells (6,901 um2), of which hold buffers are 7.32% of the area and SLVT cells
+15.46%, and the floorplan check passes all nine items, with 17 chains over
+all 11,412 spine scan flops crossing 16 slice chains. The GDS merges the
+slice's GDS into the cluster's.

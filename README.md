@@ -19,9 +19,9 @@ east edge, and the ports on the west edge, which faces the spine.
 
 **Status: not signed off.** Both levels are at full size. The slice is routed
 on the committed RTL and has had a whole sign-off run (slice-s2, SIGNOFF FAIL
-with every miss listed). The cluster is placed, its clock tree converges, its
-global route has no overflow, and its detailed routing had not finished when
-these figures were taken; it has had no sign-off run.
+with every miss listed). The cluster is routed with no router violation and
+streamed to GDS with the slice merged (cluster-r1); its sign-off run had not
+finished when these figures were taken.
 Every open item stands in `signoff/pending` with its figure. RTL freeze is not
 declared.
 
@@ -36,20 +36,21 @@ figure and the run that produced it (runs are described in `runs/`).
 | First code after descriptor | <= 8 cycles | 7 | slice assertion, every bench run |
 | Slice output register to port | <= 5 cycles, equal | 4 for every slice | RTL (three collection stages and the link register) |
 | Slice cells (plan 26,000) | size bar 78,000 | 60,768 synthesized, 64,483 final | slice-s2 |
-| Spine cells (plan 14,000) | size bar 42,000 | 27,819 synthesized | cluster-p4 |
+| Spine cells (plan 14,000) | size bar 42,000 | 27,819 synthesized, 40,601 final | cluster-p4, cluster-r1 |
 | Slice utilization (plan measure) | 52 +/- 2% | 51.1% placed, 54.1% final | slice-r3 |
 | Setup at SS, slice | >= 0 | -23.7 ps (4 endpoints) | slice-s2 |
 | Hold at FF, slice | >= 0 | -29.0 ps (69 endpoints) | slice-s2 |
 | Setup at SS, cluster placed | >= -45 ps | +2.2 ps after repair (-134.6 before) | cluster-p4 |
 | Setup at SS, cluster after tree | >= 0 | -110.0 ps after the tree, +5.2 ps after global-route repair | cluster-c5, cluster-r1 |
 | Global routing overflow | 0 | slice 25, cluster 0 | slice-r3, cluster-r1 |
-| Router markers, slice | 0 | 22 M4 shorts on two nets | slice-s2 |
+| Router markers | 0 | slice 22 M4 shorts on two nets; cluster 0 | slice-s2, cluster-r1 |
+| Setup and hold at the cluster, routed | >= 0 | +41.6 ps, -78.9 ps (flow extraction) | cluster-r1 |
 | DRC, slice | no class beyond a stock block's | passed | slice-s2 |
 | Skew, flat | <= 100 ps | 126 ps estimate from the slice views (slice alone 125 ps) | cluster-c5 |
 | Insertion delay, flat | <= 600 ps | 856 ps estimate from the slice views | cluster-c5 |
 | Clock-pin slew at TT | <= 60 ps | 327 ps on 60 pins of one leaf net | slice-s2 |
-| Hold-fix buffers | <= 10% of cell area | 3.43%, slice final | slice-r3, `scripts/cell_shares.tcl` |
-| SLVT share | <= 28% of cells | 18.59%, slice final | slice-r3, `scripts/cell_shares.tcl` |
+| Hold-fix buffers | <= 10% of cell area | slice 3.43%, spine 7.32% | slice-r3, cluster-r1, `scripts/cell_shares.tcl` |
+| SLVT share | <= 28% of cells | slice 18.59%, spine 15.46% | slice-r3, cluster-r1, `scripts/cell_shares.tcl` |
 | Idle standard-cell power | <= 15% of full load | 3.65% on slice 0 (1.657 against 45.440 mW, TT, extracted) | slice-r3, `make idle_power` |
 | Slice power, workload | | 80.5 mW (SRAMs estimated) | slice-s2 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.548% VSS; top not run with bump feeds | slice-s2 |
@@ -87,8 +88,9 @@ synthesis.
 
 ## Open items
 
-- The cluster has no sign-off run and no flat timing yet; `make signoff` runs
-  both levels and the project's checks, and has not completed.
+- The cluster's sign-off run had not finished at landing; `make signoff` runs
+  both levels and the project's checks, and has not completed. The routed
+  cluster misses hold by 78.9 ps, since no hold repair follows routing yet.
 - The slice misses setup by 23.7 ps, hold by 29.0 ps (input-port registers
   clocked after the mean arrival), and the clock-pin slew on one column-pass
   leaf net. Its router left 22 M4 shorts on two nets at the north-west
