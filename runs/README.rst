@@ -176,3 +176,12 @@ was not produced by that run.
      - 0
      - 6,901 spine (40,601 cells)
      - ``cluster_second_tree.rst``
+   * - flat-1
+     - flat timing
+     - -270.0
+     - -21,876.9
+     - -38.2
+     - --
+     - --
+     - --
+     - ``flat_first.rst`` (skew 326.7 ps, insertion 1,130.1 ps)

@@ -31,7 +31,7 @@ def main():
         match = re.match(r"^(\w+)\s+(-?[0-9.]+)", line)
         if match:
             figures[match.group(1)] = float(match.group(2))
-    missing = [key for key in ("skew_ps", "latest_ps", "clock_sinks") if key not in figures]
+    missing = [key for key in ("skew_ps", "latest_ps", "clock_sinks", "unclocked_sinks") if key not in figures]
     if missing:
         print(f"clock_targets: FAIL no {', '.join(missing)} in {args.summary}")
         return 1
@@ -41,6 +41,8 @@ def main():
     print(f"clock_targets: {int(figures['clock_sinks'])} sinks, skew {skew:.1f} ps "
           f"(target {args.skew_ps:.0f}), insertion {insertion:.1f} ps (target {args.insertion_ps:.0f})")
     failed = []
+    if figures["unclocked_sinks"] > 0:
+        failed.append(f"{int(figures['unclocked_sinks'])} sinks without a clock arrival")
     if skew > args.skew_ps:
         failed.append(f"skew {skew:.1f} ps over {args.skew_ps:.0f}")
     if insertion > args.insertion_ps:
