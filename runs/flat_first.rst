@@ -44,9 +44,9 @@ is 803.5 ps (a spine feeder register) and the latest 1,130.1 ps (an SRAM
 clock pin in slice 2), so flat skew is 326.7 ps against 100 and insertion
 delay 1,130.1 ps against 600; ``scripts/clock_targets.py`` fails on both.
 The tree estimate from the slice views (cluster-c5) had put these at 126 and
-856 ps: the slice clock ports arrive at 516.6 to 567.1 ps, and the routed slices' own SRAM clock pins up to about 560 ps
-after them, while the views' clock tree range (266 to 391 ps) leaves the SRAM
-pins out.
+856 ps: the slice clock ports arrive at 516.6 to 567.1 ps, the routed
+slices' own SRAM clock pins up to about 560 ps after them, and the views'
+clock tree range (266 to 391 ps) leaves the SRAM pins out.
 
 In mode shift the clock gates are held open by ``scan_en``, and OpenSTA then
 passes no edge through them, so the registers behind them have no arrival
