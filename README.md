@@ -46,8 +46,9 @@ figure and the run that produced it (runs are described in `runs/`).
 | Router markers | 0 | slice 22 M4 shorts on two nets; cluster 0 | slice-s2, cluster-r1 |
 | Setup and hold at the cluster, routed | >= 0 | +41.6 ps, -78.9 ps (flow extraction) | cluster-r1 |
 | DRC, slice | no class beyond a stock block's | passed | slice-s2 |
-| Skew, flat | <= 100 ps | 126 ps estimate from the slice views (slice alone 125 ps) | cluster-c5 |
-| Insertion delay, flat | <= 600 ps | 856 ps estimate from the slice views | cluster-c5 |
+| Setup and hold, flat | >= 0 | func: -270.0 ps setup (SS), -38.2 ps hold (FF); shift: +82.7, -53.2 ps | flat-1, `make flat_timing` |
+| Skew, flat | <= 100 ps | 326.7 ps over all registers and SRAM clock pins (SS) | flat-1 |
+| Insertion delay, flat | <= 600 ps | 1,130.1 ps at a slice SRAM clock pin (SS) | flat-1 |
 | Clock-pin slew at TT | <= 60 ps | 327 ps on 60 pins of one leaf net | slice-s2 |
 | Hold-fix buffers | <= 10% of cell area | slice 3.43%, spine 7.32% | slice-r3, cluster-r1, `scripts/cell_shares.tcl` |
 | SLVT share | <= 28% of cells | slice 18.59%, spine 15.46% | slice-r3, cluster-r1, `scripts/cell_shares.tcl` |
@@ -91,6 +92,8 @@ synthesis.
 - The cluster's sign-off run had not finished at landing; `make signoff` runs
   both levels and the project's checks, and has not completed. The routed
   cluster misses hold by 78.9 ps, since no hold repair follows routing yet.
+- Timed flat (flat-1), both levels miss setup by 270 ps on the reset input into
+  its APB-domain synchronizer, and hold by 38 to 53 ps.
 - The slice misses setup by 23.7 ps, hold by 29.0 ps (input-port registers
   clocked after the mean arrival), and the clock-pin slew on one column-pass
   leaf net. Its router left 22 M4 shorts on two nets at the north-west
@@ -99,9 +102,10 @@ synthesis.
   before the first reset when registers start at random values. The
   assertions must wait for the first reset (an RTL change). The register
   comparison of the final slice with its RTL is not yet explained.
-- The clock trees are too slow for the flat targets: the slice alone takes
-  about 520 ps to its registers and spreads 142 ps, and the cluster trunk adds
-  about 477 ps.
+- The clock trees are too slow for the flat targets: flat, the arrivals run
+  from 803.5 to 1,130.1 ps. The slice alone takes about 520 ps to its
+  registers and up to about 560 ps to its SRAM clock pins, and the cluster's
+  trunk to the slice ports takes 517 to 567 ps.
 - The slice outline was sized for 2% of area growth after synthesis, and the
   tree and repairs added about 6%, so the final slice reads 54.1% on the
   plan's measure.
