@@ -182,7 +182,9 @@ cluster_check: $(CLUSTER_DIR)/detail.odb
 # committed, so that sign-off feeds each rail at its bumps only.
 .PHONY: cluster_sources
 cluster_sources: $(CLUSTER_DIR)/pdn.odb
-	python3 scripts/bump_sources.py $(CLUSTER_DIR)/bumps.txt signoff/wdec_cluster.sources.toml
+	ODB=$(CLUSTER_DIR)/pdn.odb STRAPS=$(CLUSTER_DIR)/straps.txt $(OPENROAD_RUN) flow/scripts/supply_straps.tcl \
+	    > $(CLUSTER_DIR)/logs/straps.log 2>&1 || { tail -20 $(CLUSTER_DIR)/logs/straps.log; exit 1; }
+	python3 scripts/bump_sources.py $(CLUSTER_DIR)/bumps.txt $(CLUSTER_DIR)/straps.txt signoff/wdec_cluster.sources.toml
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics for flat timing
