@@ -185,3 +185,21 @@ was not produced by that run.
      - --
      - --
      - ``flat_first.rst`` (skew 326.7 ps, insertion 1,130.1 ps)
+   * - cluster-s1
+     - sign-off (not finished)
+     - -124.6
+     - --
+     - -34.3
+     - --
+     - 0 router markers
+     - --
+     - misses in ``signoff/pending``; routing and grid pass
+   * - cluster-ir1
+     - sign-off ir alone
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 9.88% VDD, 7.84% VSS at the slice feeds, against 2.0%

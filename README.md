@@ -43,7 +43,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup at SS, cluster placed | >= -45 ps | +2.2 ps after repair (-134.6 before) | cluster-p4 |
 | Setup at SS, cluster after tree | >= 0 | -110.0 ps after the tree, +5.2 ps after global-route repair | cluster-c5, cluster-r1 |
 | Global routing overflow | 0 | slice 25, cluster 0 | slice-r3, cluster-r1 |
-| Router markers | 0 | slice 22 M4 shorts on two nets; cluster 0 | slice-s2, cluster-r1 |
+| Router markers | 0 | slice 22 M4 shorts on two nets; cluster 0 | slice-s2, cluster-s1 |
 | Setup and hold at the cluster, routed | >= 0 | +41.6 ps, -78.9 ps (flow extraction) | cluster-r1 |
 | DRC, slice | no class beyond a stock block's | passed | slice-s2 |
 | Setup and hold, flat | >= 0 | func: -270.0 ps setup (SS), -38.2 ps hold (FF); shift: +82.7, -53.2 ps | flat-1, `make flat_timing` |
@@ -54,7 +54,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | SLVT share | <= 28% of cells | slice 18.59%, spine 15.46% | slice-r3, cluster-r1, `scripts/cell_shares.tcl` |
 | Idle standard-cell power | <= 15% of full load | 3.65% on slice 0 (1.657 against 45.440 mW, TT, extracted) | slice-r3, `make idle_power` |
 | Slice power, workload | | 80.5 mW (SRAMs estimated) | slice-s2 |
-| Static IR drop | 0.5% slice, 2.0% top | slice 0.548% VSS; top not run with bump feeds | slice-s2 |
+| Static IR drop | 0.5% slice, 2.0% top | slice 0.548% VSS; top 9.88% VDD, 7.84% VSS fed at the bumps | slice-s2, cluster-ir1 |
 | Scan chains | every chain shifts | both slice chains, 5,027 flops each | slice-r3, `make slice_scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | cluster 30 of 30 and 18 of 20; slice draw passed | signoff mutants |
 | Line and branch coverage | 90% | 99.9% lines, 99.4% branches (cluster) | signoff coverage |
