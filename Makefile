@@ -10,7 +10,7 @@ export TMPDIR  ?= /tmp
 
 SLICE_RTL      := $(shell $(PYTHON) scripts/design_files.py designs/wdec_slice.json)
 CLUSTER_RTL    := $(shell $(PYTHON) scripts/design_files.py design.json)
-SIM_MODELS     := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.v
+SIM_MODELS     := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.v
 
 .PHONY: all model model-test lint bench ci signoff clean
 

@@ -737,8 +737,8 @@ are assigned as listed below.
 ==========  ======================================================  =================
 Threshold   Use                                                     Limit
 ==========  ======================================================  =================
-LVT         primary: flops and clock buffers                        none
-RVT         clock gates (the wrapper's ICG), paths with slack       none
+LVT         primary: flops, clock buffers and clock gates           none
+RVT         paths with slack                                        none
 SLVT        only paths that need it                                 28% of cells
 ==========  ======================================================  =================
 

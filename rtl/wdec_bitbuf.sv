@@ -114,6 +114,22 @@ module wdec_bitbuf #(
   // Banks
   // ==========================================================================
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    checks_reset_cycles <= rst ? checks_reset_cycles + 1 : 0;
+    if (rst && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic bank_select_write;
     logic bank_select_read;
@@ -131,7 +147,7 @@ module wdec_bitbuf #(
     );
 
     always @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && checks_armed) begin
         assert (!(bank_select_write && bank_select_read))
           else $error("bitstream bank %0d: read and write in one cycle", bank);
       end
@@ -186,7 +202,7 @@ module wdec_bitbuf #(
   end
 
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(stream_pending && next_valid))
         else $error("bitstream buffer: word returned to a full buffer");
       assert (!(running && advance && !word_ready))
@@ -249,7 +265,7 @@ module wdec_bitbuf #(
   end
 
   always @(posedge clk) begin
-    if (!rst && consume && running && step == 9'd256) begin
+    if (!rst && checks_armed && consume && running && step == 9'd256) begin
       assert (tail_count == 2'd2 && !tail_pending)
         else $error("bitstream buffer: set 1 seeds not read before set 1");
     end

@@ -10,7 +10,10 @@ module wdec_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
+  // LVT like the clock buffers: with the RVT gate, the slice's ungated port
+  // registers sat 44 ps before the mean arrival at the slow corner and 60 ps
+  // after it at the fast one, and their input hold could not be met
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -99,8 +99,24 @@ module wdec_ingress (
     end
   end
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    checks_reset_cycles <= rst ? checks_reset_cycles + 1 : 0;
+    if (rst && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       assert (!(port_valid && fifo_count == 4'd8))
         else $error("ingress: word received with no credit");
     end
@@ -209,7 +225,7 @@ module wdec_ingress (
     end
 
     always @(posedge clk_slice) begin
-      if (!rst) begin
+      if (!rst && checks_armed) begin
         assert (!(bank_commit && bank_release[bank]))
           else $error("ingress: bank committed and released in one cycle");
       end

@@ -141,8 +141,24 @@ module wdec_link_control #(
     end
   end
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    checks_reset_cycles <= reset ? checks_reset_cycles + 1 : 0;
+    if (reset && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (32'(credits) + in_flight <= 32'(LINK_CREDITS))
         else $error("link credits %0d plus releases in flight %0d above %0d", credits, in_flight, LINK_CREDITS);
       assert (!(segment_valid != '0 && !answer_pending[ANSWER_DELAY-1]))

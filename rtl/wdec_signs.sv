@@ -46,9 +46,25 @@ module wdec_signs (
     end
   end
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    checks_reset_cycles <= rst ? checks_reset_cycles + 1 : 0;
+    if (rst && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
   // one access per cycle
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!(write_request && read_request))
         else $error("sign store: read and write requested in one cycle");
     end

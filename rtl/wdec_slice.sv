@@ -381,8 +381,24 @@ module wdec_slice #(
                          & advance
                          & ~(latency_count == COMMIT_CYCLE && bank_full == 2'd0);
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!rst && latency_checked) begin
+    checks_reset_cycles <= rst ? checks_reset_cycles + 1 : 0;
+    if (rst && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed && latency_checked) begin
       if (lane_valid && lane_block_start) begin
         assert (latency_count <= FIRST_VALUE_CYCLES)
           else $error("slice: first lane value %0d cycles after its descriptor", latency_count);

@@ -125,8 +125,24 @@ module wdec_stream_ingress #(
   // Checks
   // ==========================================================================
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    checks_reset_cycles <= reset ? checks_reset_cycles + 1 : 0;
+    if (reset && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(push && entry_count == 2'd2))
         else $error("stream beat written into a full skid register");
       for (int k = 0; k < SLICES; k++) begin

@@ -278,8 +278,24 @@ module wdec_transpose (
 
   assign busy = write_active || read_active || capture_valid || (delay_valid != '0) || col_valid;
 
+  // check arming
+  // Registers start at arbitrary values, and the reset pipeline can pass a short false pulse
+  // ahead of the real reset, so the checks start once reset has been held for four cycles.
+  int unsigned checks_reset_cycles;
+  bit          checks_armed;
+
+  initial begin
+    checks_reset_cycles = 0;
+    checks_armed        = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (!rst) begin
+    checks_reset_cycles <= rst ? checks_reset_cycles + 1 : 0;
+    if (rst && checks_reset_cycles >= 3) checks_armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_armed) begin
       for (int n = 0; n < 8; n++) begin
         assert (!(write_request[n] && read_request[n]))
           else $error("transpose SRAM %0d written and read in one cycle", n);

@@ -49,7 +49,7 @@ done
 for file in "$design" ${slice:+"$slice"}; do
   [[ -f $file ]] || fail "no file $file"
 done
-models=("$root/tb/models/ICGx1_ASAP7_75t_R.v" "$root/tb/models/fakeram_256x64.sv" "$root/tb/models/fakeram7_128x64.sv")
+models=("$root/tb/models/ICGx1_ASAP7_75t_L.v" "$root/tb/models/fakeram_256x64.sv" "$root/tb/models/fakeram7_128x64.sv")
 for file in "${models[@]}" "$root/tb/scan_shift_tb.sv" "$root/scripts/scan_shift.py" "$root/scripts/scan_netlist.tcl"; do
   [[ -f $file ]] || fail "no file $file"
 done

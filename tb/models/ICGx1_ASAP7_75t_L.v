@@ -1,9 +1,9 @@
 // ============================================================================
-// ICGx1_ASAP7_75t_R.v
+// ICGx1_ASAP7_75t_L.v
 // Behavioural clock gate for simulation
 // ============================================================================
 
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   output GCLK,
   input  ENA,
   input  SE,
