@@ -59,6 +59,14 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# The flow times the inputs' hold against an earlier arrival than sign-off
+# does. With the same margin everywhere, the routed slice still missed hold
+# by up to 29 ps on its input-port registers (run slice-s2).
+if {![info exists input_hold_margin]} {
+    set input_hold_margin 0
+}
+set input_min [expr {-$input_hold_margin}]
+
 set dispatch_inputs   [get_ports {in_valid in_kind[*] in_data[*]}]
 set dispatch_outputs  [get_ports in_credit]
 set collection_inputs [get_ports out_release]
@@ -70,25 +78,25 @@ set scan_outputs      [get_ports {scan_out[*]}]
 
 # Dispatch
 set_input_delay  {*}$outside -max $port_budget $dispatch_inputs
-set_input_delay  {*}$outside -min 0            $dispatch_inputs
+set_input_delay  {*}$outside -min $input_min   $dispatch_inputs
 set_output_delay {*}$outside -max $port_budget $dispatch_outputs
 set_output_delay {*}$outside -min 0            $dispatch_outputs
 
 # Collection
 set_input_delay  {*}$outside -max $port_budget $collection_inputs
-set_input_delay  {*}$outside -min 0            $collection_inputs
+set_input_delay  {*}$outside -min $input_min   $collection_inputs
 set_output_delay {*}$outside -max $port_budget $collection_outputs
 set_output_delay {*}$outside -min 0            $collection_outputs
 
 # Reset and status
 set_input_delay  {*}$outside -max $port_budget $control_inputs
-set_input_delay  {*}$outside -min 0            $control_inputs
+set_input_delay  {*}$outside -min $input_min   $control_inputs
 set_output_delay {*}$outside -max $port_budget $control_outputs
 set_output_delay {*}$outside -min 0            $control_outputs
 
 # Scan
 set_input_delay  {*}$outside -max $port_budget $scan_inputs
-set_input_delay  {*}$outside -min 0            $scan_inputs
+set_input_delay  {*}$outside -min $input_min   $scan_inputs
 set_output_delay {*}$outside -max $port_budget $scan_outputs
 set_output_delay {*}$outside -min 0            $scan_outputs
 

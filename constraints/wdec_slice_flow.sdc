@@ -8,5 +8,6 @@
 set core_period 909
 set port_budget 590
 set scan_enable ""
+set input_hold_margin 30
 
 source [file join [file dirname [file normalize [info script]]] wdec_slice.sdc]

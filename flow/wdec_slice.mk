@@ -53,7 +53,7 @@ slice_inputs_final        = $(SLICE_DIR)/route.stamp flow/scripts/finish.tcl $(S
 slice_inputs_views        = $(SLICE_DIR)/final.stamp flow/scripts/slice_views.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 slice_inputs_gds          = $(SLICE_DIR)/final.stamp flow/scripts/stream_gds.sh
 slice_inputs_report    = $(SLICE_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(SLICE_COMMON)
-slice_inputs_abstract  = $(SLICE_DIR)/detail.stamp flow/scripts/abstract.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
+slice_inputs_abstract  = $(SLICE_DIR)/cts.stamp flow/scripts/abstract.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 
 slice_script_scan      = scan.tcl
 slice_script_floorplan = slice_floorplan.tcl
@@ -83,7 +83,7 @@ $(SLICE_DIR)/final.stamp:        $(SLICE_DIR)/route.stamp
 $(SLICE_DIR)/views.stamp:        $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/gds.stamp:          $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/report.stamp:    $(SLICE_DIR)/detail.stamp
-$(SLICE_DIR)/abstract.stamp:  $(SLICE_DIR)/detail.stamp
+$(SLICE_DIR)/abstract.stamp:  $(SLICE_DIR)/cts.stamp
 
 $(SLICE_DIR)/scan.odb:      $(SLICE_DIR)/synth.v
 $(SLICE_DIR)/floorplan.odb: $(SLICE_DIR)/scan.odb
@@ -127,10 +127,10 @@ $(SLICE_DIR)/reports/figures.txt: $(SLICE_DIR)/report.stamp $(SLICE_DIR)/detail.
 
 # The abstract and the model of each corner come from separate sessions.
 $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib &: \
-        $(SLICE_DIR)/abstract.stamp $(SLICE_DIR)/detail.odb
-	$(SLICE_ENV) ABSTRACT_SOURCE=detail CORNERS=slow $(OPENROAD_RUN) flow/scripts/abstract.tcl \
+        $(SLICE_DIR)/abstract.stamp $(SLICE_DIR)/cts.odb
+	$(SLICE_ENV) ABSTRACT_SOURCE=cts CORNERS=slow $(OPENROAD_RUN) flow/scripts/abstract.tcl \
 	    > $(SLICE_DIR)/logs/abstract_slow.log 2>&1
-	$(SLICE_ENV) ABSTRACT_SOURCE=detail CORNERS=fast $(OPENROAD_RUN) flow/scripts/abstract.tcl \
+	$(SLICE_ENV) ABSTRACT_SOURCE=cts CORNERS=fast $(OPENROAD_RUN) flow/scripts/abstract.tcl \
 	    > $(SLICE_DIR)/logs/abstract_fast.log 2>&1
 
 # The routed views of each corner come from separate sessions too.

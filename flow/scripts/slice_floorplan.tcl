@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Utilization is standard-cell area over the core less the macros. Taps and
-# placement repair add to the scan netlist's area before the figure is taken.
+# Utilization is standard-cell area over the core less the macros. Taps,
+# repair, the tree and hold buffers add to the scan netlist's area: with 2%
+# allowed, the routed slice-r3 ended at 54.1%, so 6% is allowed now.
 set utilization 0.52
-set repair_growth 1.02
+set repair_growth 1.06
 set placed_area [expr {$cell_area * $repair_growth}]
 
 # Four slice rows on two columns make the cluster about 1:3, so the slice is

@@ -22,5 +22,5 @@ write_timing_model -library_name ${level}_$corner -cell_name $level \
 # Signal layers are blocked whole over the slice, so that the cluster
 # routes across it on M6 and M7 only.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
+    write_slice_abstract $build_dir/views/$level.lef
 }

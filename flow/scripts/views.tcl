@@ -47,3 +47,30 @@ proc open_stage {previous} {
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
 }
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Each layer's obstruction covers the whole slice. The tool's bloated box
+# follows the placed cells, so the placed and the routed abstracts differed,
+# and the cluster could route in the strip between that box and the edge.
+proc write_slice_abstract {file} {
+    write_abstract_lef -bloat_occupied_layers $file
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set outline [format "RECT 0 0 %.3f %.3f ;" \
+        [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    set start [string first "  OBS" $text]
+    if {$start < 0} {
+        error "abstract: no obstruction section in $file"
+    }
+    set obstructions [regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ *;} \
+        [string range $text $start end] $outline]
+    set handle [open $file w]
+    puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstructions"
+    close $handle
+}
