@@ -554,10 +554,11 @@ when the APB reset starts is carried out at most once, and before
 --------
 
 Every register is a scan flop. Each slice has two chains, and the cluster has
-17 (K = 17). Chain i for i = 0 to 15 is a spine segment followed by chain
-(i mod 2) of slice i/2, and chain 16 holds the ``apb_pclk`` registers. Every
-top-level chain starts and ends on a register in the north strip beside its
-scan pins, on the clock branch of the other port registers. Chains stay within
+17 (K = 17). Chain i for i = 0 to 15 runs through a spine segment, chain
+(i mod 2) of slice i/2 and a second spine segment beside that slice, and chain
+16 holds the ``apb_pclk`` registers. Every top-level chain starts and ends on
+a register in the north strip beside its scan pins, on the clock branch of the
+other port registers. Chains stay within
 one clock domain. The RTL declares the scan ports and drives ``scan_out`` with
 0. The project's own insertion script stitches the chains by location, because
 the flow's scan replacement fails on ASAP7.

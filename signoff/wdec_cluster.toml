@@ -39,6 +39,21 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 reason = "outside reset pins, each sampled by a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_spine.u_apb_regs.request", "u_spine.u_apb_crossing.core_acknowledge"]
+reason = "request and acknowledge of the APB crossing's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_apb_regs.request_write", "u_spine.u_apb_regs.request_address", "u_spine.u_apb_regs.request_data"]
+reason = "held by the APB side from the request until the acknowledge returns; the core side uses them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_spine.u_apb_crossing.response_data"]
+reason = "loaded once per access before the acknowledge rises, and read by the APB side only after the synchronized acknowledge"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------

@@ -37,9 +37,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 # ----------------------------------------------------------------------------
 # Each rail has its own bump grid at a 50 um pitch, and VDD sits 25 um from
 # VSS in both directions. Under every bump column runs a bundle of five M9
-# straps 1.6 um wide, and under every bump row a bundle of M8 straps, so that
-# a 16 um bump lands on the full bundle. M8 and M9 carry power only, and
-# the M9 straps are the cluster's supply pins.
+# straps 1.6 um wide, so that a 16 um bump lands on the full bundle, and the
+# M9 straps are the cluster's supply pins. M8 and M9 carry power only. With
+# M8 in bundles under the bump rows alone, the static drop read 9.88% on
+# VDD (cluster-ir1), and the largest currents ran through the M6 to M7 vias
+# on each slice's middle row. M8 now crosses every 10.8 um for each rail.
 set bump_pitch  50.0
 set bump_offset 25.0
 set first_bump  17.5
@@ -49,10 +51,10 @@ foreach {net shift} [list VSS 0.0 VDD $bump_offset] {
         set offset [expr {$first_bump + $shift + $lane - $strap_width / 2}]
         add_pdn_stripe -grid core -layer M9 -nets $net -width $strap_width \
             -pitch $bump_pitch -offset $offset
-        add_pdn_stripe -grid core -layer M8 -nets $net -width $strap_width \
-            -pitch $bump_pitch -offset $offset
     }
 }
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {5.4 - $strap_width}] \
+    -pitch 10.8 -offset 2.0
 
 # Cut pitches keep the V6 and V8 arrays to the deck's spacing.
 add_pdn_connect -grid core -layers {M1 M2}

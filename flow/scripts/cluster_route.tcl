@@ -33,11 +33,12 @@ report_tns
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
+# Margins from the routed cluster-r1, whose extracted slews reached 460 ps on
+# the collection stages' long nets (limit 320), and whose hold at the fast
+# corner fell to -34 ps where global routing had left it just met.
+repair_design -slew_margin 35 -cap_margin 20
 repair_timing -setup -setup_margin 5
-# The tree stage repaired hold with a margin; here only real misses are
-# repaired, and the routed eco stage takes the rest.
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

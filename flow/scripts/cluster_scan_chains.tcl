@@ -2,8 +2,8 @@
 # cluster_scan_chains.tcl
 # Cluster scan chains through the slices
 # ============================================================================
-# Core chain k is a spine segment followed by chain (k mod 2) of slice k/2,
-# and the last chain holds the apb_pclk flops. Every chain starts and ends on
+# Core chain k runs through a spine segment, chain (k mod 2) of slice k/2 and
+# a second segment, and the last chain holds the apb_pclk flops. Every chain starts and ends on
 # an ungated flop in the north strip beside its pins, so that the scan ports
 # see the same clock branch as the other port registers. A synchronizer's
 # first stage never ends a chain, because its output would then reach a port.
@@ -79,9 +79,12 @@ proc port_branch_flops {flops clock} {
 # ----------------------------------------------------------------------------
 # Segments and chains
 # ----------------------------------------------------------------------------
-# A segment runs from the north down to its slice pin: flops north of the
-# pin by falling y, then those south of it out along one side and back along
-# the other, so that the segment ends beside the pin.
+# A segment is cut in two around its slice. The first part runs from the
+# north down to the slice pin over the flops north of it, by falling y. The
+# second starts beside the slice pin and takes the flops south of it, out
+# along one side and back along the other. With the whole segment ahead of
+# the slice, each slice scan_out ran to the north strip, and that hop missed
+# setup by 124.6 ps (cluster-s1).
 proc order_segment {flops target} {
     lassign $target target_x target_y
     set north {}
@@ -90,12 +93,18 @@ proc order_segment {flops target} {
         lassign [$flop getLocation] x y
         if {$y >= $target_y} { lappend north [list $flop $x $y] } else { lappend south [list $flop $x $y] }
     }
+    if {[llength $south] < 2} {
+        set north [lsort -integer -index 2 $north]
+        set half [expr {[llength $north] / 2}]
+        set south [concat $south [lrange $north 0 [expr {$half - 1}]]]
+        set north [lrange $north $half end]
+    }
     set south [lsort -integer -index 1 $south]
     set half [expr {[llength $south] / 2}]
     set out  [lsort -integer -decreasing -index 2 [lrange $south 0 [expr {$half - 1}]]]
     set back [lsort -integer -increasing -index 2 [lrange $south $half end]]
     set north [lsort -integer -decreasing -index 2 $north]
-    return [lmap member [concat $north $out $back] { lindex $member 0 }]
+    return [list [lmap member $north { lindex $member 0 }] [lmap member [concat $out $back] { lindex $member 0 }]]
 }
 
 proc stitch_cluster_chains {} {
@@ -177,10 +186,10 @@ proc stitch_cluster_chains {} {
         set slice [dict get $slices [expr {$chain / 2}]]
         set slice_in  [$slice findITerm "scan_in\[[expr {$chain % 2}]\]"]
         set slice_out [$slice findITerm "scan_out\[[expr {$chain % 2}]\]"]
-        set segment [order_segment [dict get $segments $chain] [lrange [lindex $targets $chain] 1 2]]
+        lassign [order_segment [dict get $segments $chain] [lrange [lindex $targets $chain] 1 2]] down up
 
         set previous [[$block findBTerm "scan_in\[$chain\]"]  getNet]
-        set previous [link_flops [concat [list [lindex $starts $chain]] $segment] $previous]
+        set previous [link_flops [concat [list [lindex $starts $chain]] $down] $previous]
         set tied [$slice_in getNet]
         $slice_in disconnect
         $slice_in connect $previous
@@ -190,9 +199,9 @@ proc stitch_cluster_chains {} {
             set previous [odb::dbNet_create $block "[$slice getName]_scan_out_$chain"]
             $slice_out connect $previous
         }
-        set previous [link_flops [list [lindex $finishes $chain]] $previous]
+        set previous [link_flops [concat $up [list [lindex $finishes $chain]]] $previous]
         connect_scan_out $chain $previous
-        puts "scan: chain $chain has [expr {[llength $segment] + 2}] spine flops and [$slice getName] chain [expr {$chain % 2}]"
+        puts "scan: chain $chain has [expr {[llength $down] + [llength $up] + 2}] spine flops and [$slice getName] chain [expr {$chain % 2}]"
     }
 
     # The apb_pclk chain, from the flop nearest to its input pin onwards by
