@@ -31,7 +31,7 @@ module wdec_col_pass (
   logic signed [16:0] level1 [8];
   logic signed [17:0] level2 [8];
   logic signed [18:0] level3 [8];
-  logic signed [17:0] value_partial [8];
+  logic [7:0][17:0]   value_partial;
   logic               value_partial_valid;
   logic               value_partial_start;
   logic [8:0]         value_partial_index;
@@ -58,7 +58,7 @@ module wdec_col_pass (
 
   logic signed [21:0] column_value [8];
   logic [21:0]        absolute     [8];
-  logic [20:0]        magnitude    [8];
+  logic [7:0][20:0]   magnitude;
   logic [7:0]         negative;
   logic               magnitude_valid;
   logic               magnitude_start;
@@ -66,8 +66,8 @@ module wdec_col_pass (
 
   logic [4:0]         leading      [8];
   logic [20:0]        shifted      [8];
-  logic [7:0]         mantissa     [8];
-  logic signed [9:0]  biased       [8];
+  logic [7:0][7:0]    mantissa;
+  logic [7:0][9:0]    biased;
   logic [7:0]         guard;
   logic [7:0]         sticky;
   logic [7:0]         zero;
@@ -140,9 +140,9 @@ module wdec_col_pass (
   always_comb begin
     for (int a = 0; a < 8; a++) begin
       if ((a & 4) == 0) begin
-        level3[a] = value_partial[a] + value_partial[a+4];
+        level3[a] = $signed(value_partial[a]) + $signed(value_partial[a+4]);
       end else begin
-        level3[a] = value_partial[a-4] - value_partial[a];
+        level3[a] = $signed(value_partial[a-4]) - $signed(value_partial[a]);
       end
     end
   end
@@ -307,7 +307,7 @@ module wdec_col_pass (
     for (int a = 0; a < 8; a++) begin
       round_up[a] = guard[a] && (sticky[a] || mantissa[a][0]);
       rounded[a] = {1'b0, mantissa[a]} + {8'd0, round_up[a]};
-      exponent[a] = biased[a] + signed'({9'd0, rounded[a][8]});
+      exponent[a] = $signed(biased[a]) + signed'({9'd0, rounded[a][8]});
       sign[a] = normal_negative[a] ^ active_dr[8*int'(normal_index[3:1]) + a];
       if (zero[a]) begin
         bf16_data[16*a +: 16] = 16'h0000;

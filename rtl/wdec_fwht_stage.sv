@@ -24,7 +24,8 @@ module wdec_fwht_stage #(
 
   localparam int OUT_WIDTH = WIDTH + 1;
 
-  logic [COUNT*OUT_WIDTH-1:0] line_data  [DELAY];
+  // Packed, so synthesis keeps one register per stage and its name
+  logic [DELAY-1:0][COUNT*OUT_WIDTH-1:0] line_data;
   logic [INDEX_WIDTH-1:0]     line_index [DELAY];
   logic [DELAY-1:0]           line_valid;
   logic [DELAY-1:0]           line_start;

@@ -37,24 +37,33 @@ module wdec_lane (
 
   // The multiplier 0x020762D1 is applied as shifted copies of the state
   // (bits 0, 4, 6, 7, 9, 13, 14, 16, 17, 18, 25), summed over two stages.
+  // Only the bits that can change are registered. The low sum stays below
+  // 2^24, the middle one below 2^31 with its nine low bits zero, and the high
+  // one carries the offset's low half unchanged. Constant register bits
+  // have no reset, so synthesis removing them left the netlist's registers
+  // unlike the RTL's.
   logic [31:0] state_wide;
-  logic [31:0] partial_low;
-  logic [31:0] partial_middle;
-  logic [31:0] partial_high;
+  logic [31:0] middle_sum;
+  logic [31:0] high_sum;
+  logic [23:0] partial_low;
+  logic [30:9] partial_middle;
+  logic [31:16] partial_high;
   logic [31:0] hash;
 
   assign state_wide = {16'd0, state};
+  assign middle_sum = (state_wide << 9) + (state_wide << 13) + (state_wide << 14);
+  assign high_sum   = (state_wide << 16) + (state_wide << 17) + (state_wide << 18) + (state_wide << 25) + HASH_OFFSET;
 
   // partial sums
   always_ff @(posedge clk) begin
-    partial_low    <= state_wide + (state_wide << 4) + (state_wide << 6) + (state_wide << 7);
-    partial_middle <= (state_wide << 9) + (state_wide << 13) + (state_wide << 14);
-    partial_high   <= (state_wide << 16) + (state_wide << 17) + (state_wide << 18) + (state_wide << 25) + HASH_OFFSET;
+    partial_low    <= 24'(state_wide + (state_wide << 4) + (state_wide << 6) + (state_wide << 7));
+    partial_middle <= middle_sum[30:9];
+    partial_high   <= high_sum[31:16];
   end
 
   // hash word
   always_ff @(posedge clk) begin
-    hash <= partial_low + partial_middle + partial_high;
+    hash <= {8'd0, partial_low} + {1'b0, partial_middle, 9'd0} + {partial_high, HASH_OFFSET[15:0]};
   end
 
   // ==========================================================================

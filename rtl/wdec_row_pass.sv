@@ -36,7 +36,7 @@ module wdec_row_pass (
   logic signed [10:0] level1    [8];
   logic signed [11:0] level2    [8];
   logic signed [12:0] level3    [8];
-  logic signed [11:0] lane_partial [8];
+  logic [7:0][11:0]   lane_partial;
   logic               lane_partial_valid;
   logic               lane_partial_start;
   logic [8:0]         lane_partial_index;
@@ -129,9 +129,9 @@ module wdec_row_pass (
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       if ((j & 4) == 0) begin
-        level3[j] = lane_partial[j] + lane_partial[j+4];
+        level3[j] = $signed(lane_partial[j]) + $signed(lane_partial[j+4]);
       end else begin
-        level3[j] = lane_partial[j-4] - lane_partial[j];
+        level3[j] = $signed(lane_partial[j-4]) - $signed(lane_partial[j]);
       end
     end
   end

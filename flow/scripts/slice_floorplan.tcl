@@ -48,9 +48,20 @@ set core_area [expr {$placed_area / $utilization + $macro_area}]
 set width [expr {max(sqrt($core_area / $aspect), 4 * $sram_width + 2 * $channel)}]
 set width [expr {ceil($width / (2 * $site_width)) * 2 * $site_width}]
 set height [expr {ceil($core_area / $width / $height_step) * $height_step}]
-
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, derived core %.3f x %.3f um" \
     $cell_area $macro_area $width $height]
+
+# The outline is frozen at the core that the rules above gave for the RTL
+# frozen with it, so that the cluster keeps its slice abstract when the
+# netlist moves a little. A change of more than 2% in area needs a new one.
+set frozen_width  127.980
+set frozen_height 192.240
+if {abs($width * $height / ($frozen_width * $frozen_height) - 1.0) > 0.02} {
+    error [format "floorplan: derived core %.3f x %.3f um is over 2%% from the frozen %.3f x %.3f um" \
+        $width $height $frozen_width $frozen_height]
+}
+set width  $frozen_width
+set height $frozen_height
 puts [format "floorplan: expected utilization %.1f%% (plan measure), %.1f%% (with macros)" \
     [expr {100 * $placed_area / ($width * $height - $macro_area)}] \
     [expr {100 * ($placed_area + $macro_area) / ($width * $height)}]]
