@@ -41,10 +41,16 @@ if {[llength $transpose] != 8 || [llength $bitstream] != 3} {
 # Pairs 0 and 1 take the south band and pairs 2 and 3 the north band. The
 # bands are flush with the core edges, so that no short row is left beside
 # them.
+#
+# The west pairs' channels are wider than the east ones. With equal channels
+# the west channels were the most congested part of the placed slice, next
+# to the slice pins, and global routing overflowed 2,225 times at the
+# north-west channel's mouth (slice-r5).
 set sram_width  16.72
 set sram_height 42.0
-set channel [expr {$core_width / 2 - 2 * $sram_width}]
-set pair_pitch [expr {2 * $sram_width + $channel}]
+set channels     [expr {$core_width - 4 * $sram_width}]
+set west_channel [expr {floor(0.58 * $channels / 0.054) * 0.054}]
+set east_channel [expr {$channels - $west_channel}]
 
 set by_index [dict create]
 foreach entry $transpose {
@@ -60,13 +66,15 @@ if {[lsort -integer [dict keys $by_index]] ne {0 1 2 3 4 5 6 7}} {
 foreach k {0 1 2 3} {
     set band [expr {$k / 2}]
     set pair [expr {$k % 2}]
-    set x [expr {$core_x + $pair * $pair_pitch}]
+    set channel [expr {$pair == 0 ? $west_channel : $east_channel}]
+    set x [expr {$core_x + $pair * (2 * $sram_width + $west_channel)}]
     set y [expr {$band == 0 ? $core_y : $core_y + $core_height - $sram_height}]
     place_macro -macro_name [dict get $by_index $k] \
         -location [list $x $y] -orientation MY
     place_macro -macro_name [dict get $by_index [expr {$k + 4}]] \
         -location [list [expr {$x + $sram_width + $channel}] $y] -orientation R0
 }
+puts [format "macros: channels %.3f um (west) and %.3f um (east)" $west_channel $east_channel]
 
 # ----------------------------------------------------------------------------
 # Bitstream and sign SRAMs
