@@ -207,6 +207,11 @@ clock_tree_synthesis \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40
 
+# One capture group's leaf left three flops 60 ps after the rest
+# (cluster-c6), as in the slice.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+split_long_leaves 45.0
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
