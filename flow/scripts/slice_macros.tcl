@@ -76,6 +76,20 @@ foreach k {0 1 2 3} {
 }
 puts [format "macros: channels %.3f um (west) and %.3f um (east)" $west_channel $east_channel]
 
+# Soft placement blockages keep the global placer out of the channels, 2 um
+# from each pin edge; buffers and legalization may still use them. With
+# logic in the channels the placed wirelength was 438 mm and global routing
+# overflowed 542 times at the north channels' mouths (slice-r6); without,
+# 363 mm and no overflow in a trial on the same netlist.
+set dbu [$block getDbUnitsPerMicron]
+foreach k {0 1 2 3} {
+    set west [[$block findInst [dict get $by_index $k]] getBBox]
+    set east [[$block findInst [dict get $by_index [expr {$k + 4}]]] getBBox]
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[$west xMax] + 2 * $dbu}] [$west yMin] [expr {[$east xMin] - 2 * $dbu}] [$west yMax]]
+    $blockage setSoft
+}
+
 # ----------------------------------------------------------------------------
 # Bitstream and sign SRAMs
 # ----------------------------------------------------------------------------
