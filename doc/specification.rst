@@ -599,8 +599,12 @@ of set 1, which take the same write data and meet in the same read
 multiplexer, so that one 64-bit word of each kind leaves the channel. Pairs 0
 and 1 form the south band and pairs 2 and 3 the north band. With the two sets
 in opposite bands instead, the shared write data crossed the slice four times
-and global routing overflowed. A band is 4 * 16.72 + 2 * 14 =
-94.9 um wide. The three ``fakeram7_128x64`` macros (16.72 x 21.6 um) sit in
+and global routing overflowed. A band is at least 4 * 16.72 + 2 * 14 =
+94.9 um wide. The west pairs' channels, next to the slice pins, take 58% of
+the band's spare width (35.4 um against 25.7 um east), and soft placement
+blockages keep the global placer out of all four channels, 2 um from the pin
+edges. Logic placed in the channels cost 20% more wire and overflowed global
+routing at the channels' mouths. The three ``fakeram7_128x64`` macros (16.72 x 21.6 um) sit in
 one column in the middle region beside the ingress, 2.16 um apart, a gap that
 holds no cell row and keeps their edge pins clear of each other. The lanes,
 row pass, column pass and egress fill the rest of the middle region. Macros
@@ -622,8 +626,11 @@ first outline                      98 x 145 um
 utilization with macros             (3,900 + 6,701) / 14,201 = 75%
 =================================  ==========================================
 
-Both utilization figures are reported. The first synthesis replaces the cell
-figures, and the outline is fixed at RTL freeze.
+Both utilization figures are reported. The outline fixed with the frozen RTL
+is a core of 127.980 x 192.240 um (24,603 um2) in a die of 129.060 x 196.560
+um (25,368 um2). It gives 52% on this measure to the scan netlist's 8,800 um2
+of cells with 6% of growth from placement, the tree and repair, which the
+third slice layout showed.
 
 6.3 Slice port budgets
 ----------------------

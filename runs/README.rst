@@ -203,3 +203,39 @@ was not produced by that run.
      - --
      - --
      - 9.88% VDD, 7.84% VSS at the slice feeds, against 2.0%
+   * - cluster-s2
+     - sign-off (whole run)
+     - -124.6
+     - --
+     - -34.3
+     - --
+     - 6 markers (499 of 2,494 windows)
+     - --
+     - ``slice_fourth_pass.rst``; the finished run of the cluster-r1 layout
+   * - slice-r4 to r6
+     - detailed routing (stopped)
+     - +5.2 (r4, GR)
+     - --
+     - -32.5 (flow)
+     - 178, 2,225, 542
+     - --
+     - --
+     - ``slice_fourth_pass.rst``
+   * - slice-r7
+     - GDS
+     - +40.9 (GR)
+     - 0
+     - -31.5 (flow)
+     - 0
+     - 0
+     - 9,263 (64,616 cells)
+     - ``slice_fourth_pass.rst`` (frozen RTL, channel blockages)
+   * - slice-s3
+     - sign-off (whole run)
+     - +27.1
+     - 0
+     - -10.0
+     - --
+     - 0 judged
+     - 25,368 die, 9,263 cells (um2)
+     - ``slice_fourth_pass.rst`` (misses: input hold, two slews)

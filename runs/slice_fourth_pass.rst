@@ -1,0 +1,143 @@
+=====================================================
+Fourth pass: RTL fixes, channel blockages, new grid
+=====================================================
+
+This pass took the findings of slice-s2 and cluster-s1 into the RTL and
+both flows, and rebuilt both levels.
+
+1. RTL changes
+==============
+
+The gate-level runs of both levels stopped at cycle 0 on RTL assertions that
+were checked before the first reset had reached them. Each module's checks
+now start once its reset has been held for four cycles. With the netlists of
+slice-r3 and cluster-r1, the sign-off gate runs then passed 22 of 22 at both
+levels (``signoff run ... --only gatesim``).
+
+The register comparison of slice-s2 (830 of 9,914 registers unlike the RTL)
+had two causes, both in synthesis and neither functional. Yosys turns short
+unpacked arrays into memories and ``memory_share`` merges them into wide
+words, which renames their flops (RTL ``magnitude[1][0]`` became
+``magnitude[0][21]``). The lane's partial sums also had constant bits without
+a reset, which synthesis removed. The arrays are now packed, and the lane
+registers only the bits that change. A simulation of the synthesized column
+pass against its RTL over 5,800 cycles found no difference, and found 1,004
+with one input bit flipped into the netlist.
+
+The clock gate wrapper now takes the LVT ICG. In a tree trial on the slice
+with the RVT gate, the ungated port registers sat 44 ps before the mean
+register arrival at the slow corner and 60 ps after it at the fast one.
+
+2. Slice runs
+=============
+
+The table gives the global-routing result of each slice run of this pass.
+Runs r4 to r6 were stopped at detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed wire (mm)
+     - GR overflow
+     - GR setup / hold (ps)
+   * - slice-r4
+     - leaf splitting, M5 every 4.32 um, 6% growth, old RTL
+     - --
+     - 178
+     - +5.2 / -32.5
+   * - slice-r5
+     - packed arrays, outline frozen
+     - --
+     - 2,225
+     - --
+   * - slice-r6
+     - west channels 35.4 um, east 25.7 um
+     - 438
+     - 542
+     - --
+   * - trial
+     - soft blockages over the channels
+     - 363
+     - 0
+     - +40.9 / -31.5
+   * - slice-r7
+     - as the trial, in the flow
+     - 363
+     - 0
+     - +40.9 / -31.5
+
+Hold is read with the flow constraints, which time the inputs 30 ps early,
+so -31.5 ps stands for about -1.5 ps against sign-off's budget. The
+congestion of r5 and r6 sat at the mouths of the north channels, where the
+wires of both facing SRAMs leave the channel. With logic in the channels the
+placer needed 20% more wire, and global routing used gcells over the SRAMs.
+
+The tree repair could not close the input-port registers' hold at the fast
+corner. Adding the delay there costs about 2.5 times as much at the slow
+corner, where setup on the same paths has about 100 ps. A routed hold repair
+against sign-off's own budget was tried on the slice-r3 database. Its
+incremental detailed route ran with another router in the machine, and was
+stopped by the out-of-memory killer at 24.7 GB, so the flow has no routed
+repair stage.
+
+Detailed routing of slice-r7 took 34 minutes on 6 threads (peak 21.9 GB)
+and ended with no violation, so the router's second pass on nets left in
+violation did not run:
+
+::
+
+   iterations  0-7   19604  2570  2079  58  10  7  7  0
+
+3. Slice sign-off run slice-s3
+==============================
+
+The whole sign-off run of slice-r7 (``signoff run signoff/wdec_slice.toml
+-j 6 --record``, 15 minutes, with the cluster's detailed routing beside it)
+passed every check on its own items except the three below. Gate-level
+simulation (22 of 22 runs), the register comparison with the RTL, routing,
+LVS and static IR drop now pass, and their pending rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - slice-s2
+     - slice-s3
+   * - Setup at SS
+     - -23.7 ps (4 endpoints)
+     - +27.1 ps
+   * - Hold at FF
+     - -29.0 ps (69)
+     - -10.0 ps (65, input-port registers)
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 327 ps (60 pins)
+     - 63.6 ps (3 pins)
+   * - Slew (limit 320 ps)
+     - 336 ps at SS (4 clock pins)
+     - 326 ps at FF (9 transpose pins)
+   * - Router markers, LVS shorts
+     - 22, 1
+     - 0, 0
+   * - Static drop
+     - 0.548% (VSS)
+     - 0.279% (VSS)
+   * - Registers unlike the RTL
+     - 830
+     - 0
+   * - Clock latency, skew, port skew
+     - --
+     - 397 ps, 69 ps, 25.7 ps
+   * - Power, workload at TT
+     - 80.5 mW
+     - 79.1 mW
+   * - Cells, cell area
+     - 64,483, 9,258 um2
+     - 64,616, 9,263 um2
+
+The project's own checks on the final slice: utilization 52.2% on the plan's
+measure (floorplan check, 11 of 11), hold buffers 3.79% of cell area, SLVT
+19.71% of cells, both scan chains shift (5,027 flops each), and idle
+standard-cell power 3.69% of full load. No routed repair ran, so the three
+misses stand in the pending list.
