@@ -59,9 +59,9 @@ reason = "loaded once per access before the acknowledge rises, and read by the A
 # ----------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops and the chains are stitched after placement, through each slice's scan_in pins; the RTL ties scan_out and the slices' scan_in low"
+reason = "scan flops replace the plain flops and the chains are stitched after placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------
 # Power
