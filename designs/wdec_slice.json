@@ -65,7 +65,8 @@
       "+test=smoke",
       "+test=sign_reuse",
       "+test=malformed",
-      "+test=back_to_back"
+      "+test=back_to_back",
+      "+test=slow_link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,6 +79,13 @@ module wdec_cluster_tb;
   // Credit return modes
   localparam int          CREDIT_PROMPT      = 0;
   localparam int          CREDIT_BURSTY      = 1;
+  localparam int          CREDIT_SLOW        = 2;
+
+  // Slow receiver: one credit every SLOW_CREDIT_PERIOD cycles while some slice's output is in the
+  // last SLOW_SEGMENTS segments of a block. The slices then stall for most of each block end, long
+  // enough for a third block to fill the freed bank and commit before the second block starts.
+  localparam int          SLOW_CREDIT_PERIOD = 48;
+  localparam int          SLOW_SEGMENTS      = 112;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -354,6 +361,8 @@ module wdec_cluster_tb;
   int                     blocks_seen;
   int                     burst_left;
   int                     pause_left;
+  int                     last_credit_cycle;
+  int                     slow_credits;
   int                     segments_in_cycle [CYCLE_LOG_DEPTH];
   int                     full_rate_cycles;
   real                    cycle_start_ns;
@@ -399,6 +408,8 @@ module wdec_cluster_tb;
     blocks_seen = 0;
     burst_left = 0;
     pause_left = 0;
+    last_credit_cycle = 0;
+    slow_credits = 0;
   endfunction
 
   // close the current pass of every slice so that the run can end
@@ -418,6 +429,14 @@ module wdec_cluster_tb;
         segment_target[k] = passes * segment_count[k];
       end
     end
+  endfunction
+
+  function automatic logic slow_zone();
+    for (int k = 0; k < SLICES; k++)
+      if (segments_seen[k] < segment_target[k]
+          && segments_seen[k] % SEGMENTS_PER_BLOCK >= SEGMENTS_PER_BLOCK - SLOW_SEGMENTS)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int choose_slice();
@@ -671,6 +690,14 @@ module wdec_cluster_tb;
           credits_returned++;
           wl_credit <= 1'b1;
         end
+      end else if (receiver_fill > 0 && credit_mode == CREDIT_SLOW && !credit_hold
+                   && (!slow_zone() || core_cycle - last_credit_cycle >= SLOW_CREDIT_PERIOD)) begin
+        if (slow_zone())
+          slow_credits++;
+        receiver_fill--;
+        credits_returned++;
+        last_credit_cycle = core_cycle;
+        wl_credit <= 1'b1;
       end else begin
         wl_credit <= 1'b0;
       end
@@ -1139,6 +1166,19 @@ module wdec_cluster_tb;
     check_quiet_registers(9'd0, 2 * expected_blocks);
   endtask
 
+  // Slow receiver at every block end
+  task automatic run_slow_link();
+    load_case(case_name == "" ? "workload" : case_name);
+    credit_mode = CREDIT_SLOW;
+    power_on_reset();
+    start_traffic();
+    wait_traffic_done(50000);
+    note($sformatf("%0d credits returned at the slow rate", slow_credits));
+    if (slow_credits < SLOW_SEGMENTS)
+      fail($sformatf("only %0d credits returned at the slow rate", slow_credits));
+    check_quiet_registers(expected_errors, expected_blocks);
+  endtask
+
   function automatic logic paced_all_sent();
     for (int k = 0; k < SLICES; k++)
       if (block_end[k].size() > 0 && paced_block[k] < 2 * block_end[k].size() - 1)
@@ -1585,6 +1625,7 @@ module wdec_cluster_tb;
       "resets":       run_resets();
       "apb":          run_apb();
       "back_to_back": run_back_to_back();
+      "slow_link":    run_slow_link();
       "smoke", "sign_reuse", "malformed": run_case(case_name == "" ? test_name : case_name);
       default:        fail({"unknown test ", test_name});
     endcase
