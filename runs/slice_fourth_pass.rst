@@ -141,3 +141,90 @@ measure (floorplan check, 11 of 11), hold buffers 3.79% of cell area, SLVT
 19.71% of cells, both scan chains shift (5,027 flops each), and idle
 standard-cell power 3.69% of full load. No routed repair ran, so the three
 misses stand in the pending list.
+
+4. Cluster
+==========
+
+The whole sign-off run of the previous layout (cluster-s2, the finished
+version of cluster-s1 on cluster-r1) took 47 minutes at 8 cores, most of it
+in DRC. Besides the misses already listed from cluster-s1, it found six DRC
+markers in three rules (M4.AUX.3, M4.S.1 and M5.S.1, two each) in the 499
+windows that the deck ran on, and five LVS shorts while the router had
+reported none. Four of the shorts join three or four of the cluster's nets
+each, and one reaches inside slice 4. The likely path is slice metal in the
+strip that the slice abstract's bloated obstruction left open along the
+slice edge, where the cluster's router did not see it. The abstract's
+obstructions now cover the whole slice.
+
+For this pass the cluster's grid was rebuilt. The early drop analysis
+(``scripts/ir_early.tcl`` on the power-grid stage, slice power from its
+placed report) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD drop
+   * - M8 in bundles under the bump rows, five M9 straps a bundle (cluster-r1)
+     - 6.56% (first pass)
+   * - M8 every 10.8 um per rail
+     - 4.52%
+   * - and M6 at 0.576 um, M7 every 5.4 um
+     - 3.55%
+   * - and M8 every 5.4 um, nine M9 straps a bundle
+     - 2.96%
+
+Each core chain's spine segment is now cut around its slice (705 spine flops
+a chain), so that the slice's scan_out feeds a flop beside it. The clock
+trees take the long-leaf split of the slice (six leaves split).
+
+Two cluster runs on earlier slice abstracts were stopped once the slice
+changed again. cluster-c6 (on slice-r4's abstract) showed a capture group
+with flops up to 1,023 ps against 962 ps for the rest of the group, and a
+scan hop from the north strip into slice 1 at -817 ps after the tree, which
+global-route repair buffered to +5.2 ps. The run of record, cluster-r3, was
+built on slice-r7's abstract, which is the same file as its routed views'
+LEF. After the tree the spine flops arrive from 775 to 922 ps at the slow
+corner, and the slice clock pins at 483 to 486 ps. Global routing had no
+overflow, and repair left setup +5.7 ps and hold +10.2 ps. Detailed routing
+took 61 minutes on 6 threads (peak 22.8 GB) and ended clean:
+
+::
+
+   iterations  0-7   17805  2614  1806  71  5  3  3  0
+
+The final spine has 41,055 cells (7,022 um2), hold buffers are 8.03% of the
+cell area and SLVT cells 16.11%, and the floorplan check passes 9 of 9.
+
+5. Flat timing flat-2
+=====================
+
+``make flat_timing`` on slice-r7 and cluster-r3 (both netlists, each slice's
+parasitics by instance path) gave the figures below against flat-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - flat-1
+     - flat-2
+   * - func setup at SS
+     - -270.0 ps (466 endpoints)
+     - -109.7 ps (43)
+   * - func hold at FF
+     - -38.2 ps (537)
+     - -19.3 ps (248)
+   * - shift setup / hold
+     - +82.7 / -53.2 ps
+     - +17.9 / +1.7 ps
+   * - skew over registers and SRAM clock pins (SS)
+     - 326.7 ps
+     - 170.1 ps
+   * - insertion delay (SS)
+     - 1,130.1 ps
+     - 1,005.6 ps
+
+The worst setup path is a scan hop, timed in func mode, from a collection
+stage into a core register's scan input. The hold misses are collection
+capture-to-middle hops. The clock-arrival report of flat-2 is in
+``runs/clock_arrival_func_slow.txt``; the slice clock ports see 514.5 to 551.6 ps.

@@ -58,10 +58,10 @@ reason = "loaded once per access before the acknowledge rises, and read by the A
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops replace the plain flops and the chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan flops replace the plain flops and the chains are stitched after placement; the RTL ties scan_out and the slices' scan_in low. In the slice netlist scan_in reaches only scan flops' SI inputs, which scan_en = 0 deselects, and the slice RTL leaves it unused"
 
 # ----------------------------------------------------------------------
 # Power
