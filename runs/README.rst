@@ -239,3 +239,30 @@ was not produced by that run.
      - 0 judged
      - 25,368 die, 9,263 cells (um2)
      - ``slice_fourth_pass.rst`` (misses: input hold, two slews)
+   * - cluster-r3
+     - GDS
+     - +5.7 (GR)
+     - 0
+     - +10.2 (GR)
+     - 0
+     - 0
+     - 7,022 spine (41,055 cells)
+     - ``slice_fourth_pass.rst`` (tree on the slice's early abstract)
+   * - cluster-s3
+     - sign-off (whole run)
+     - -109.7
+     - -1,394
+     - -93.6 (SS)
+     - --
+     - 0 judged (505 of 2,523 windows)
+     - 250,700 die (um2)
+     - ``slice_fourth_pass.rst`` (LVS and DRC pass; timing, skew, slews, IR open)
+   * - flat-2
+     - flat timing
+     - -109.7
+     - -1,407.0
+     - -19.3
+     - --
+     - --
+     - --
+     - ``slice_fourth_pass.rst`` (skew 170.1 ps, insertion 1,005.6 ps)

@@ -228,3 +228,52 @@ The worst setup path is a scan hop, timed in func mode, from a collection
 stage into a core register's scan input. The hold misses are collection
 capture-to-middle hops. The clock-arrival report of flat-2 is in
 ``runs/clock_arrival_func_slow.txt``; the slice clock ports see 514.5 to 551.6 ps.
+
+6. Cluster sign-off run cluster-s3
+==================================
+
+The whole sign-off run of cluster-r3 (``signoff run signoff/wdec_cluster.toml
+-j 8 --record``, 49 minutes, 40 of them in DRC) passes lock, design, size,
+structure, bench, coverage, placement, power, grid, parasitics, corners,
+mutants, exceptions, constrained, sdc, routing and DRC (no judged marker in
+505 of 2,523 windows), and on their own items crossings, gate-level
+simulation (24 of 24 runs), LVS (no short), the slice LEF comparison and the
+goals. Its equivalence and RTL checks stopped on a configuration entry that
+named the slices' scan_in pins as top ports; a rerun of those two checks
+alone, with the pins held at 0 instead, passed. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - cluster-s1/s2
+     - cluster-s3
+   * - Setup at SS
+     - -124.6 ps (46)
+     - -109.7 ps (43, a scan hop timed in func mode)
+   * - Hold
+     - -34.3 ps at FF (316)
+     - -93.6 ps at SS, -54.2 ps at FF (820 to 1,148)
+   * - Port-register skew at SS
+     - 73.1 ps
+     - 82.5 ps (limit 45.5)
+   * - Clock-pin slew at TT
+     - 85.4 ps (7 pins)
+     - 182.0 ps (10 pins, one capture group)
+   * - Slew at SS
+     - 460 ps (149 pins)
+     - 364 ps (7 pins)
+   * - Static drop (VDD, VSS)
+     - 9.88%, 7.84%
+     - 4.91%, 4.41%
+   * - LVS shorts
+     - 5
+     - 0
+
+The hold misses run from the slices' outputs and scan_out into spine
+registers. The cluster's tree allowed for the slice abstract taken after the
+slice's tree, whose model put the slice's flops 315 to 429 ps after its clock
+pin; the routed views put them 212 to 324 ps after it. A rebuild of the
+cluster from its tree on the routed views (cluster-r4) read setup -49.6 ps
+and hold +8.7 ps after the tree, and +16.2 ps and +12.0 ps after
+global-route repair; it was still in detailed routing at landing.
