@@ -170,7 +170,7 @@ slice_views:        $(SLICE_DIR)/views/wdec_slice.lef $(SLICE_DIR)/views/wdec_sl
 slice_abstract:  $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib
 
 slice_check_place: $(SLICE_DIR)/place.odb
-	LEVEL=wdec_slice ODB=$(SLICE_DIR)/place.odb LIMITS=signoff/wdec_slice.limits.toml TOP_LAYER=M5 \
+	LEVEL=wdec_slice ODB=$(SLICE_DIR)/place.odb LIMITS=signoff/wdec_slice.limits.toml TOP_LAYER=M5 GROWTH=1.06 \
 	    $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 slice_check: $(SLICE_DIR)/detail.odb

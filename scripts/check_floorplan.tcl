@@ -53,9 +53,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
 
+# Before routing, the growth that the floorplan allows for (GROWTH, 1.06 at
+# placement) is applied, since the target is the routed slice's.
 if {$level eq "wdec_slice"} {
-    judge utilization [expr {abs($utilization - 52.0) <= 2.0}] \
-        [format "%.1f%% of the core less macros, target 52 +/- 2" $utilization]
+    set growth [expr {[info exists ::env(GROWTH)] ? $::env(GROWTH) : 1.0}]
+    set expected [expr {$utilization * $growth}]
+    judge utilization [expr {abs($expected - 52.0) <= 2.0}] \
+        [format "%.1f%% of the core less macros%s, target 52 +/- 2" $utilization \
+            [expr {$growth == 1.0 ? "" : [format ", %.1f%% with %.0f%% of growth" $expected [expr {100 * ($growth - 1)}]]}]]
 }
 
 # ----------------------------------------------------------------------------

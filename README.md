@@ -118,6 +118,11 @@ synthesis.
   without losing setup. Two slew items miss by a few ps. No routed repair
   stage exists: the trial was stopped by the out-of-memory killer while the
   other level routed.
+- The four-state reset simulation (`scripts/xcheck.sh`, Icarus) stopped
+  building with the frozen RTL: the column pass now tests a variable bit of a
+  variable element of a packed array, which Icarus rejects. A rewrite of that
+  test (shift and truncate) builds and passes, but changes the synthesized
+  slice netlist, so it waits for the next layout; CI fails on this step.
 - Flat (flat-2), func setup misses by 109.7 ps and hold by 19.3 ps; skew is
   170.1 ps and insertion 1,005.6 ps against 100 and 600.
 - LANES stays at 8, because the cluster rate of 8 * LANES weights per cycle must
