@@ -46,7 +46,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | First code after descriptor | <= 8 cycles | 7 | slice assertion, every bench run |
 | Slice output register to port | <= 5 cycles, equal | 4 for every slice | RTL (three collection stages and the link register) |
 | Slice cells (plan 26,000) | size bar 78,000 | 61,325 synthesized, 64,616 final | slice-s3 |
-| Spine cells (plan 14,000) | size bar 42,000 | 27,811 synthesized, 41,055 final | cluster-s3 |
+| Spine cells (plan 14,000) | size bar 42,000 | 26,634 synthesized, 41,055 final | cluster-s3 |
 | Slice utilization (plan measure) | 52 +/- 2% | 52.2% final | slice-r7, floorplan check |
 | Setup at SS, slice | >= 0 | +27.1 ps | slice-s3 |
 | Hold at FF, slice | >= 0 | -10.0 ps (65 input-port registers) | slice-s3 |
