@@ -67,7 +67,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Idle standard-cell power | <= 15% of full load | 3.69% on slice 0 (TT, extracted) | slice-r7, `make idle_power` |
 | Slice power, workload | | 79.1 mW at TT (SRAMs estimated) | slice-s3 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.279% (VSS); top 4.91% VDD, 4.41% VSS fed at the bumps | slice-s3, cluster-s3 |
-| Scan chains | every chain shifts | both slice chains, 5,027 flops each | slice-r7, `make slice_scan_shift` |
+| Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r3, `make scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | cluster 29 of 30 and 18 of 20; slice 27 of 30 and 17 of 20 | signoff mutants (cluster function checks, slice-s3) |
 | Line and branch coverage | 90% | cluster 99.9% lines, 99.5% branches; slice 100%, 100% | signoff coverage |
 
