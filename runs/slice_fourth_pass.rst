@@ -277,3 +277,8 @@ pin; the routed views put them 212 to 324 ps after it. A rebuild of the
 cluster from its tree on the routed views (cluster-r4) read setup -49.6 ps
 and hold +8.7 ps after the tree, and +16.2 ps and +12.0 ps after
 global-route repair; it was still in detailed routing at landing.
+
+The project's own checks on cluster-r3: the floorplan check passes 9 of 9,
+hold buffers are 8.03% of the spine's cell area and SLVT cells 16.11%, and
+the scan shift simulation passes on all 17 chains through the slices
+(91,844 scan flops, ``make cluster_scan_shift``, 24 minutes).
