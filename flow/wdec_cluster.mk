@@ -17,10 +17,11 @@ CLUSTER_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base NUM_CORES=4 \
     'DONT_USE_CELLS=$(ORFS_DONT_USE)'
 
-# The flow times the slices by the abstract of the slice after its tree,
+# Placement times the slices by the abstract of the slice after its tree,
 # which has the routed slice's outline, pins and obstructions, so that the
-# cluster can be built while the slice is routed. Sign-off, flat timing and
-# the GDS read the routed views.
+# cluster can be placed while the slice is routed. The tree and every later
+# stage read the routed views: a tree balanced to the early abstract put the
+# slice flops 100 ps late and missed hold by 93.6 ps (cluster-s3).
 CLUSTER_ENV_BASE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=wdec_cluster \
     BUILD_DIR=$(CURDIR)/$(CLUSTER_DIR) THREADS=$(FLOW_THREADS) \
     NETLIST=$(CURDIR)/$(CLUSTER_DIR)/synth.v \
@@ -40,7 +41,7 @@ CLUSTER_ENV = $(CLUSTER_ENV_BASE) \
     SLICE_POWER=$(CURDIR)/$(SLICE_DIR)/reports/power.rpt \
     TOP_LAYER=M7 PLACE_DENSITY=0.60
 
-cluster_placed_stages := synth scan floorplan macros pins pdn place repair detail cts global_route route final
+cluster_placed_stages := synth scan floorplan macros pins pdn place repair detail
 cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),$(CLUSTER_ENV))
 
 CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
@@ -62,7 +63,7 @@ cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/cluster_repai
 cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $(CLUSTER_COMMON)
 cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
 cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
-cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_ABSTRACT) flow/scripts/cluster_cts.tcl flow/scripts/clock_leaves.tcl $(CLUSTER_COMMON)
+cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl flow/scripts/clock_leaves.tcl $(CLUSTER_COMMON)
 cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl $(CLUSTER_COMMON)
 cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl $(CLUSTER_COMMON)
 cluster_inputs_final        = $(CLUSTER_DIR)/route.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
@@ -91,7 +92,7 @@ $(CLUSTER_DIR)/repair.stamp:    $(CLUSTER_DIR)/place.stamp
 $(CLUSTER_DIR)/detail.stamp:    $(CLUSTER_DIR)/repair.stamp
 $(CLUSTER_DIR)/report.stamp:    $(CLUSTER_DIR)/detail.stamp
 $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/figures.txt
-$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_ABSTRACT)
+$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS)
 $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
 $(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/route.stamp

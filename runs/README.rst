@@ -266,3 +266,30 @@ was not produced by that run.
      - --
      - --
      - ``slice_fourth_pass.rst`` (skew 170.1 ps, insertion 1,005.6 ps)
+   * - cluster-r4
+     - GDS
+     - +16.2 (GR)
+     - 0
+     - +12.0 (GR)
+     - 0
+     - 0
+     - 7,058 spine (41,415 cells)
+     - ``slice_fourth_pass.rst`` (tree on the routed slice views)
+   * - cluster-s4
+     - sign-off (whole run)
+     - -73.5
+     - -1,126
+     - -28.0 (FF)
+     - --
+     - 0 judged
+     - 250,700 die (um2)
+     - ``slice_fourth_pass.rst`` (SIGNOFF OPEN; recorded in ``signoff.csv``)
+   * - flat-3
+     - flat timing
+     - -148.4
+     - --
+     - -42.1 (shift, FF)
+     - --
+     - --
+     - --
+     - ``slice_fourth_pass.rst`` (skew 263.9 ps, insertion 1,013.6 ps)

@@ -276,9 +276,59 @@ slice's tree, whose model put the slice's flops 315 to 429 ps after its clock
 pin; the routed views put them 212 to 324 ps after it. A rebuild of the
 cluster from its tree on the routed views (cluster-r4) read setup -49.6 ps
 and hold +8.7 ps after the tree, and +16.2 ps and +12.0 ps after
-global-route repair; it was still in detailed routing at landing.
+global-route repair. It is recorded below as cluster-r4.
 
 The project's own checks on cluster-r3: the floorplan check passes 9 of 9,
 hold buffers are 8.03% of the spine's cell area and SLVT cells 16.11%, and
 the scan shift simulation passes on all 17 chains through the slices
 (91,844 scan flops, ``make cluster_scan_shift``, 24 minutes).
+
+7. Cluster rebuild from the tree on the routed views (cluster-r4)
+===================================================================
+
+The flow's tree and later stages now read the routed slice views, as before
+this pass; placement keeps the early abstract, whose LEF is the routed one.
+cluster-r4 took cluster-r3's placement: after the tree the spine flops
+arrive from 705 to 914 ps at the slow corner and the slice pins at 468 to
+472 ps, global routing had no overflow with setup +16.2 ps and hold +12.0 ps
+after repair, and detailed routing ended clean. The spine has 41,415 cells
+(7,058 um2), hold buffers 8.19% of the area and SLVT cells 15.94%.
+
+Its whole sign-off run (cluster-s4, ``-j 14 --record``, 29 minutes) ends
+SIGNOFF OPEN: 24 checks pass, including DRC, LVS, equivalence, the RTL
+comparison, crossings, gate-level simulation and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - cluster-s3
+     - cluster-s4
+   * - Setup at SS
+     - -109.7 ps (43)
+     - -73.5 ps (31, the same scan hop)
+   * - Hold
+     - -93.6 ps at SS (820), -54.2 ps at FF (1,148)
+     - -6.8 ps at SS (8), -28.0 ps at FF (85), scan hops
+   * - Port-register skew at SS
+     - 82.5 ps (458 registers)
+     - 52.6 ps (21)
+   * - Clock-pin slew at TT
+     - 182.0 ps (10 pins)
+     - 189.6 ps (10 pins, the same capture group)
+   * - Slew at SS
+     - 364 ps (7 pins)
+     - 407 ps (10 pins)
+   * - Static drop (VDD)
+     - 4.91%
+     - 4.91%
+
+Flat timing on slice-r7 and cluster-r4 (flat-3) reads worse than flat-2 at
+the cluster's ports and across the slice boundary: func setup -148.4 ps (347
+endpoints, worst slice 1's idle output into the core registers, then the
+wl_credit and stream inputs), func hold -37.5 ps (290, spine feeder into
+slice input-port registers), shift hold -42.1 ps (36), skew 263.9 ps and
+insertion 1,013.6 ps. The clock-arrival report in
+``runs/clock_arrival_func_slow.txt`` is flat-3's. The cluster's scan shift
+simulation ran on cluster-r3, not on cluster-r4; the chains were stitched at
+placement, which both share.

@@ -23,10 +23,11 @@ on the frozen RTL with no router violation, and its whole sign-off run
 (slice-s3) fails only on three small items: input-port hold at the fast
 corner (-10.0 ps), clock-pin slew (63.6 ps against 60) and signal slew
 (326 ps against 320). The cluster is routed on the frozen RTL with no router
-violation and no LVS short, and its whole sign-off run (cluster-s3) misses
-timing (its tree was balanced to the slice's early abstract), port-register
-skew, two slew items and static IR drop. Every open item stands in
-`signoff/pending` with its figure.
+violation, and its whole sign-off run (cluster-s4) ends SIGNOFF OPEN: 24
+checks pass, and setup (-73.5 ps on one scan hop), hold (-28.0 ps on scan
+hops), clocks (port-register skew 52.6 ps, one capture group's clock slew),
+slew and static IR drop (4.91%) stand on the pending list, with the slice's
+own misses. Every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 4a20193 ("Keep every slice register's RTL
 name through synthesis; freeze the outline"). The slice outline frozen with it
@@ -46,28 +47,28 @@ figure and the run that produced it (runs are described in `runs/`).
 | First code after descriptor | <= 8 cycles | 7 | slice assertion, every bench run |
 | Slice output register to port | <= 5 cycles, equal | 4 for every slice | RTL (three collection stages and the link register) |
 | Slice cells (plan 26,000) | size bar 78,000 | 61,325 synthesized, 64,616 final | slice-s3 |
-| Spine cells (plan 14,000) | size bar 42,000 | 26,634 synthesized, 41,055 final | cluster-s3 |
+| Spine cells (plan 14,000) | size bar 42,000 | 26,634 synthesized, 41,415 final | cluster-s4 |
 | Slice utilization (plan measure) | 52 +/- 2% | 52.2% final | slice-r7, floorplan check |
 | Setup at SS, slice | >= 0 | +27.1 ps | slice-s3 |
 | Hold at FF, slice | >= 0 | -10.0 ps (65 input-port registers) | slice-s3 |
 | Setup at SS, cluster placed | >= -45 ps | +2.2 ps after repair (-134.6 before) | cluster-p4 |
-| Setup and hold, cluster after global-route repair | >= 0 | +5.7 ps, +10.2 ps | cluster-r3 |
-| Global routing overflow | 0 | slice 0, cluster 0 | slice-r7, cluster-r3 |
-| Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s3, cluster-s3 |
-| Setup and hold at the cluster, sign-off | >= 0 | -109.7 ps (SS, a scan hop), -93.6 ps (SS, slice outputs into spine registers) | cluster-s3 |
+| Setup and hold, cluster after global-route repair | >= 0 | +16.2 ps, +12.0 ps | cluster-r4 |
+| Global routing overflow | 0 | slice 0, cluster 0 | slice-r7, cluster-r4 |
+| Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s3, cluster-s4 |
+| Setup and hold at the cluster, sign-off | >= 0 | -73.5 ps (SS, a scan hop timed in func mode), -28.0 ps (FF, scan hops) | cluster-s4 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s3 |
-| Setup and hold, flat | >= 0 | func: -109.7 ps setup (SS), -19.3 ps hold (FF); shift: +17.9, +1.7 ps | flat-2, `make flat_timing` |
-| Skew, flat | <= 100 ps | 170.1 ps over all registers and SRAM clock pins (SS) | flat-2 |
-| Insertion delay, flat | <= 600 ps | 1,005.6 ps at a slice SRAM clock pin (SS) | flat-2 |
+| Setup and hold, flat | >= 0 | func: -148.4 ps setup (SS), -37.5 ps hold (FF); shift: +17.6, -42.1 ps | flat-3, `make flat_timing` |
+| Skew, flat | <= 100 ps | 263.9 ps over all registers and SRAM clock pins (SS) | flat-3 |
+| Insertion delay, flat | <= 600 ps | 1,013.6 ps at a slice SRAM clock pin (SS) | flat-3 |
 | Clock-pin slew at TT, slice | <= 60 ps | 63.6 ps on 3 pins | slice-s3 |
-| Clock-pin slew at TT, cluster | <= 60 ps | 182.0 ps on 10 pins of one capture group | cluster-s3 |
-| Port-register skew, cluster | <= 45.5 ps | 82.5 ps (458 of 1,598 link port registers, SS) | cluster-s3 |
-| Hold-fix buffers | <= 10% of cell area | slice 3.79%, spine 8.03% | slice-r7, cluster-r3, `scripts/cell_shares.tcl` |
-| SLVT share | <= 28% of cells | slice 19.71%, spine 16.11% | slice-r7, cluster-r3, `scripts/cell_shares.tcl` |
+| Clock-pin slew at TT, cluster | <= 60 ps | 189.6 ps on 10 pins of one capture group | cluster-s4 |
+| Port-register skew, cluster | <= 45.5 ps | 52.6 ps (21 of 1,598 port registers, SS) | cluster-s4 |
+| Hold-fix buffers | <= 10% of cell area | slice 3.79%, spine 8.19% | slice-r7, cluster-r4, `scripts/cell_shares.tcl` |
+| SLVT share | <= 28% of cells | slice 19.71%, spine 15.94% | slice-r7, cluster-r4, `scripts/cell_shares.tcl` |
 | Idle standard-cell power | <= 15% of full load | 3.69% on slice 0 (TT, extracted) | slice-r7, `make idle_power` |
 | Slice power, workload | | 79.1 mW at TT (SRAMs estimated) | slice-s3 |
-| Static IR drop | 0.5% slice, 2.0% top | slice 0.279% (VSS); top 4.91% VDD, 4.41% VSS fed at the bumps | slice-s3, cluster-s3 |
-| Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r3, `make scan_shift` |
+| Static IR drop | 0.5% slice, 2.0% top | slice 0.279% (VSS); top 4.91% VDD, 4.41% VSS fed at the bumps | slice-s3, cluster-s4 |
+| Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r3 (not rerun on cluster-r4), `make scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | cluster 29 of 30 and 18 of 20; slice 27 of 30 and 17 of 20 | signoff mutants (cluster function checks, slice-s3) |
 | Line and branch coverage | 90% | cluster 99.9% lines, 99.5% branches; slice 100%, 100% | signoff coverage |
 
@@ -101,30 +102,27 @@ synthesis.
 
 ## Open items
 
-- The cluster's tree was balanced to the slice abstract taken after the
-  slice's tree, whose flops sit about 100 ps later than the routed slice's.
-  Sign-off with the routed views (cluster-s3) then misses hold by up to
-  93.6 ps at SS on paths from the slices into spine registers, and setup by
-  109.7 ps on one scan hop, timed in func mode, from a collection stage into
-  a core register. A rebuild of the cluster from its tree on the routed views
-  was started (cluster-r4) and had not finished at landing.
+- The cluster misses setup by 73.5 ps on one scan hop timed in func mode and
+  hold by 28.0 ps on scan hops at the fast corner (cluster-s4); no routed
+  repair stage exists.
 - The cluster's static drop is 4.91% (VDD) against 2.0%, down from 9.88%, with
   M8 every 5.4 um per rail and nine-strap M9 bundles under the bumps.
-- The cluster's link port registers spread by 82.5 ps against 45.5, and one
-  capture group's leaf has a clock-pin slew of 182 ps.
+- The cluster's port registers spread by 52.6 ps against 45.5, and one
+  capture group's leaf has a clock-pin slew of 190 ps.
 - The slice misses hold at the fast corner by 10.0 ps on its input-port
   registers: their clock runs later than the mean arrival at the fast corner
   and earlier at the slow one, so the flow's repair cannot add the delay
-  without losing setup. Two slew items miss by a few ps. No routed repair
-  stage exists: the trial was stopped by the out-of-memory killer while the
-  other level routed.
+  without losing setup. Two slew items miss by a few ps. A routed repair
+  trial was stopped by the out-of-memory killer while the other level routed.
 - The four-state reset simulation (`scripts/xcheck.sh`, Icarus) stopped
   building with the frozen RTL: the column pass now tests a variable bit of a
   variable element of a packed array, which Icarus rejects. A rewrite of that
   test (shift and truncate) builds and passes, but changes the synthesized
   slice netlist, so it waits for the next layout; CI fails on this step.
-- Flat (flat-2), func setup misses by 109.7 ps and hold by 19.3 ps; skew is
-  170.1 ps and insertion 1,005.6 ps against 100 and 600.
+- Flat (flat-3), func setup misses by 148.4 ps and hold by 37.5 ps, shift hold
+  by 42.1 ps; skew is 263.9 ps and insertion 1,013.6 ps against 100 and 600.
+  flat-2, on the cluster whose tree followed the slice's early abstract, read
+  -109.7 ps, -19.3 ps, 170.1 ps and 1,005.6 ps.
 - LANES stays at 8, because the cluster rate of 8 * LANES weights per cycle must
   reach 64. The slice is about 2.3 times its planned cell count, mostly delay
   lines of the two transforms and pipeline registers.
