@@ -269,7 +269,7 @@ module wdec_col_pass (
     for (int a = 0; a < 8; a++) begin
       leading[a] = 5'd20;
       for (int b = 0; b < 21; b++) begin
-        if (magnitude[a][b]) begin
+        if (1'(magnitude[a] >> b)) begin
           leading[a] = 5'(20 - b);
         end
       end
@@ -305,7 +305,7 @@ module wdec_col_pass (
   // exponent after any carry out of the rounding.
   always_comb begin
     for (int a = 0; a < 8; a++) begin
-      round_up[a] = guard[a] && (sticky[a] || mantissa[a][0]);
+      round_up[a] = guard[a] && (sticky[a] || 1'(mantissa[a]));
       rounded[a] = {1'b0, mantissa[a]} + {8'd0, round_up[a]};
       exponent[a] = $signed(biased[a]) + signed'({9'd0, rounded[a][8]});
       sign[a] = normal_negative[a] ^ active_dr[8*int'(normal_index[3:1]) + a];
