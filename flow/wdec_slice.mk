@@ -49,8 +49,10 @@ slice_inputs_detail    = $(SLICE_DIR)/repair.stamp flow/scripts/detail.tcl $(SLI
 slice_inputs_cts          = $(SLICE_DIR)/detail.stamp flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl $(SLICE_COMMON)
 slice_inputs_global_route = $(SLICE_DIR)/cts.stamp flow/scripts/route.tcl $(SLICE_COMMON)
 slice_inputs_route        = $(SLICE_DIR)/global_route.stamp flow/scripts/detail_route.tcl $(SLICE_COMMON)
-slice_inputs_final        = $(SLICE_DIR)/route.stamp flow/scripts/finish.tcl $(SLICE_COMMON)
-slice_inputs_views        = $(SLICE_DIR)/final.stamp flow/scripts/slice_views.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
+slice_inputs_eco          = $(SLICE_DIR)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_leaves.tcl \
+                            flow/scripts/parasitics.tcl constraints/wdec_slice_eco.sdc $(SLICE_COMMON)
+slice_inputs_final        = $(SLICE_DIR)/eco.stamp flow/scripts/finish.tcl $(SLICE_COMMON)
+slice_inputs_views        = $(SLICE_DIR)/final.stamp flow/scripts/slice_views.tcl flow/scripts/parasitics.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 slice_inputs_gds          = $(SLICE_DIR)/final.stamp flow/scripts/stream_gds.sh
 slice_inputs_report    = $(SLICE_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(SLICE_COMMON)
 slice_inputs_abstract  = $(SLICE_DIR)/cts.stamp flow/scripts/abstract.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
@@ -66,6 +68,7 @@ slice_script_detail    = detail.tcl
 slice_script_cts          = cts.tcl
 slice_script_global_route = route.tcl
 slice_script_route        = detail_route.tcl
+slice_script_eco          = eco.tcl
 slice_script_final        = finish.tcl
 
 $(SLICE_DIR)/scan.stamp:      $(SLICE_DIR)/synth.stamp
@@ -79,7 +82,8 @@ $(SLICE_DIR)/detail.stamp:    $(SLICE_DIR)/repair.stamp
 $(SLICE_DIR)/cts.stamp:          $(SLICE_DIR)/detail.stamp
 $(SLICE_DIR)/global_route.stamp: $(SLICE_DIR)/cts.stamp
 $(SLICE_DIR)/route.stamp:        $(SLICE_DIR)/global_route.stamp
-$(SLICE_DIR)/final.stamp:        $(SLICE_DIR)/route.stamp
+$(SLICE_DIR)/eco.stamp:          $(SLICE_DIR)/route.stamp
+$(SLICE_DIR)/final.stamp:        $(SLICE_DIR)/eco.stamp
 $(SLICE_DIR)/views.stamp:        $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/gds.stamp:          $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/report.stamp:    $(SLICE_DIR)/detail.stamp
@@ -96,7 +100,8 @@ $(SLICE_DIR)/detail.odb:    $(SLICE_DIR)/repair.odb
 $(SLICE_DIR)/cts.odb:          $(SLICE_DIR)/detail.odb
 $(SLICE_DIR)/global_route.odb: $(SLICE_DIR)/cts.odb
 $(SLICE_DIR)/route.odb:        $(SLICE_DIR)/global_route.odb
-$(SLICE_DIR)/final.odb:        $(SLICE_DIR)/route.odb
+$(SLICE_DIR)/eco.odb:          $(SLICE_DIR)/route.odb
+$(SLICE_DIR)/final.odb:        $(SLICE_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -163,6 +168,7 @@ slice_report:    $(SLICE_DIR)/reports/figures.txt
 slice_cts:          $(SLICE_DIR)/cts.odb
 slice_global_route: $(SLICE_DIR)/global_route.odb
 slice_route:        $(SLICE_DIR)/route.odb
+slice_eco:          $(SLICE_DIR)/eco.odb
 slice_final:        $(SLICE_DIR)/final.odb
 slice_gds:          $(SLICE_DIR)/final.gds
 slice_views:        $(SLICE_DIR)/views/wdec_slice.lef $(SLICE_DIR)/views/wdec_slice_slow.lib \

@@ -4,7 +4,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] views.tcl]
-open_stage route
+# The slice's routed repair stage (eco.tcl) comes between routing and fill.
+open_stage [dict get {wdec_slice eco wdec_cluster route} $level]
 
 # ----------------------------------------------------------------------------
 # Fill

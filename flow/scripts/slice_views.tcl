@@ -12,7 +12,9 @@ read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_MODEL)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source [file join [file dirname [info script]] parasitics.tcl]
+file mkdir $build_dir/views
+annotate_extracted $build_dir/views/final_[lindex $corners 0].spef
 
 set corner [lindex $corners 0]
 file mkdir $build_dir/views
