@@ -49,7 +49,7 @@ slice_inputs_detail    = $(SLICE_DIR)/repair.stamp flow/scripts/detail.tcl $(SLI
 slice_inputs_cts          = $(SLICE_DIR)/detail.stamp flow/scripts/cts.tcl flow/scripts/clock_leaves.tcl $(SLICE_COMMON)
 slice_inputs_global_route = $(SLICE_DIR)/cts.stamp flow/scripts/route.tcl $(SLICE_COMMON)
 slice_inputs_route        = $(SLICE_DIR)/global_route.stamp flow/scripts/detail_route.tcl $(SLICE_COMMON)
-slice_inputs_eco          = $(SLICE_DIR)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_leaves.tcl \
+slice_inputs_eco          = $(SLICE_DIR)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_leaves.tcl flow/scripts/extract_spef.tcl \
                             flow/scripts/parasitics.tcl constraints/wdec_slice_eco.sdc $(SLICE_COMMON)
 slice_inputs_final        = $(SLICE_DIR)/eco.stamp flow/scripts/finish.tcl $(SLICE_COMMON)
 slice_inputs_views        = $(SLICE_DIR)/final.stamp flow/scripts/slice_views.tcl flow/scripts/parasitics.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)

@@ -293,3 +293,48 @@ was not produced by that run.
      - --
      - --
      - ``slice_fourth_pass.rst`` (skew 263.9 ps, insertion 1,013.6 ps)
+   * - slice-r8
+     - GDS
+     - +8.5 (GR)
+     - 0
+     - -26.1 (flow)
+     - 0
+     - 0
+     - --
+     - ``slice_fifth_pass.rst`` (netlist of 954873a)
+   * - slice-e1
+     - routed repair
+     - +10.9
+     - 0
+     - -8.5 (repair)
+     - --
+     - --
+     - --
+     - ``slice_fifth_pass.rst`` (flavour swaps; wrote the extracted database)
+   * - slice-s4
+     - sign-off (stopped)
+     - met
+     - 0
+     - -5.0 (FF)
+     - --
+     - 21,463 router markers
+     - --
+     - ``slice_fifth_pass.rst`` (router patches lost by the repair; stopped)
+   * - slice-e2
+     - routed repair
+     - +10.9
+     - 0
+     - -6.2 (repair)
+     - --
+     - --
+     - --
+     - ``slice_fifth_pass.rst`` (extraction in its own session)
+   * - slice-s5
+     - sign-off (whole run)
+     - +10.9
+     - 0
+     - -2.7 (FF)
+     - --
+     - 0 judged
+     - 25,368 die, 9,309 cells (um2)
+     - ``slice_fifth_pass.rst`` (only hold open; FAIL on two stale pending rows, since removed)

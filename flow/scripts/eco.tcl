@@ -11,8 +11,10 @@
 #   1. clock buffers whose sinks see more than 75 ps of slew at the slow
 #      corner (about 54 ps at TT) take SLVT,
 #   2. the cells of paths that miss setup take SLVT,
-#   3. the buffers of input paths whose hold slack at FF is under 4 ps take
-#      RVT.
+#   3. the buffers of input paths (data and rst_n) whose hold slack at FF is
+#      under 4 ps take RVT.
+# The extraction runs in a session of its own (extract_spef.tcl), since it
+# rewrites the wires of the database that it reads.
 # A repair that inserted and resized cells was tried first: its incremental
 # detailed route began rerouting every net of the slice, with over a million
 # violations in the first pass, and was stopped.
@@ -32,7 +34,7 @@ source $platform_dir/setRC.tcl
 file mkdir $build_dir/reports
 
 set block [ord::get_db_block]
-annotate_extracted $build_dir/eco.spef
+annotate_from_child $build_dir/route.odb $build_dir/eco.spef
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -50,7 +52,8 @@ report_port_lateness [port_register_clocks $data_inputs $data_outputs]
 
 faster_slow_leaves 75.0
 faster_failing_paths 2.0 6
-slower_input_paths $data_inputs 4.0
+# rst_n too: slice-s4 missed hold by 5.0 ps at FF on its first register.
+slower_input_paths [concat $data_inputs rst_n] 4.0
 
 puts "eco: after the repair (same parasitics)"
 report_worst_slack -max

@@ -16,3 +16,16 @@ proc annotate_extracted {spef} {
         read_spef -corner $corner $spef
     }
 }
+
+# As annotate_extracted, for a session that writes its database afterwards:
+# the extraction runs on the database file in a child session, since it
+# rewrites the wires of the database that it reads (extract_spef.tcl).
+set ::extract_spef_script [file join [file dirname [file normalize [info script]]] extract_spef.tcl]
+proc annotate_from_child {odb spef} {
+    set script $::extract_spef_script
+    exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef openroad -no_init -exit $script \
+        > [file rootname $spef].log 2>@ stderr
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
