@@ -127,7 +127,10 @@ The whole sign-off run of slice-e2 (``signoff run signoff/wdec_slice.toml -j 8
 --record``, 14 minutes) passed 24 checks, routing, LVS, DRC and gate-level
 simulation (24 of 24) among them. Its verdict was SIGNOFF FAIL only because
 the pending list still held the clock and slew rows of slice-s3, which no
-longer fail; they were removed. The one miss on the layout is hold at FF.
+longer fail; they were removed. A run of clocks, electrical and slack alone
+with the new list (``--only clocks,electrical,slack``) passed the first two
+and left slack open on the hold row. The one miss on the layout is hold at
+FF.
 
 .. list-table::
    :header-rows: 1
