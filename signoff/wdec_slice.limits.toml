@@ -25,3 +25,12 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+# Die of 129.060 x 196.560 um, fixed at RTL freeze by 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25300.0
+max = 25370.0
