@@ -53,24 +53,34 @@ module wdec_slice #(
     .gated_clk   (clk_slice)
   );
 
+  // The unit gates take the slice enable combined with their own, so that
+  // no two gates stand in series on a clock path.
+  logic lane_clock_enable;
+  logic row_clock_enable;
+  logic col_clock_enable;
+
+  assign lane_clock_enable = slice_gate_enable & lane_gate_enable;
+  assign row_clock_enable  = slice_gate_enable & (row_gate_enable | rst);
+  assign col_clock_enable  = slice_gate_enable & (col_gate_enable | rst);
+
   // lanes hold no reset state
   wdec_clock_gate u_lane_gate (
-    .clk         (clk_slice),
-    .enable      (lane_gate_enable),
+    .clk         (clk),
+    .enable      (lane_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_lane)
   );
 
   wdec_clock_gate u_row_gate (
-    .clk         (clk_slice),
-    .enable      (row_gate_enable | rst),
+    .clk         (clk),
+    .enable      (row_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_row)
   );
 
   wdec_clock_gate u_col_gate (
-    .clk         (clk_slice),
-    .enable      (col_gate_enable | rst),
+    .clk         (clk),
+    .enable      (col_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_col)
   );

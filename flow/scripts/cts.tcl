@@ -14,49 +14,50 @@ estimate_parasitics -placement
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
-# before the flops. Each SRAM clock pin is taken off its net here and hung on
-# the leaf net of its nearest flop of the same net once the tree is built, so
-# that SRAMs and flops settle at the same insertion delay.
+# before the flops. Each SRAM clock pin is taken off its net here and hung,
+# once the tree is built, on the leaf net of the same gate whose buffer is
+# nearest the pin, so that SRAMs and flops settle at the same insertion
+# delay. Hung on the nearest flop's leaf instead, an SRAM sat up to 40 um
+# from its leaf buffer and arrived 20 ps after the registers.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
     set clock_pin [$inst findITerm clk]
     set net [$clock_pin getNet]
     if {$net eq "NULL"} { continue }
-
-    # nearest to the clock pin, not the macro's centre: from the centre, three
-    # SRAMs up to 120 um apart shared one leaf net
-    lassign [$clock_pin getAvgXY] found sram_x sram_y
-    if {!$found} {
-        error "cts: no shape on the clock pin of [$inst getName]"
-    }
-    set nearest ""
-    set best 1e18
+    set flops {}
     foreach sink [$net getITerms] {
         set flop [$sink getInst]
-        if {[[$flop getMaster] isBlock] || ![string match SDF* [[$flop getMaster] getName]]} { continue }
-        set distance [expr {abs([lindex [$flop getLocation] 0] - $sram_x) + abs([lindex [$flop getLocation] 1] - $sram_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest [$flop getName]
-        }
+        if {[string match SDF* [[$flop getMaster] getName]]} { lappend flops [$flop getName] }
     }
-    if {$nearest eq ""} {
+    if {![llength $flops]} {
         error "cts: no flop shares the clock net [$net getName] of [$inst getName]"
     }
     $clock_pin disconnect
-    lappend sram_clocks [$inst getName] $nearest
+    lappend sram_clocks [$inst getName] $flops
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates by region
+# ----------------------------------------------------------------------------
+# Each of the slice's four gates drove a tree across the slice, and the
+# registers arrived 377 to 484 ps after the clock pin (slice-r8). With a gate
+# for each region of about 21 x 32 um, every gated tree stays local and one
+# or two buffer levels deep. Gates and clock buffers are SLVT.
+source [file join [file dirname [info script]] clock_gates.tcl]
+clone_gates_by_region 6 6 32 ICGx2_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-# LVT buffers, clock wires on M5 (set in open_stage); the root drives the
-# gates, which each get a tree of their own below.
+# Clock wires on M5 (set in open_stage); the root drives the gates and the
+# ungated registers, and each gate gets a tree of its own below.
 clock_tree_synthesis \
-    -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
@@ -65,11 +66,52 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
-foreach {sram flop} $sram_clocks {
-    set leaf [[[$block findInst $flop] findITerm CLK] getNet]
-    [[$block findInst $sram] findITerm clk] connect $leaf
-    puts "cts: $sram clocked from [$leaf getName] beside $flop"
+foreach {sram flops} $sram_clocks {
+    set clock_pin [[$block findInst $sram] findITerm clk]
+    lassign [$clock_pin getAvgXY] found sram_x sram_y
+    if {!$found} {
+        error "cts: no shape on the clock pin of $sram"
+    }
+    set leaves {}
+    foreach flop $flops {
+        dict set leaves [[[$block findInst $flop] findITerm CLK] getNet] 1
+    }
+    set nearest ""
+    set best 1e18
+    foreach leaf [dict keys $leaves] {
+        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    $clock_pin connect $nearest
+    puts [format "cts: %s clocked from %s, %.1f um from its buffer" $sram [$nearest getName] [expr {$best / $dbu}]]
 }
+
+# ----------------------------------------------------------------------------
+# Root buffer at the clock pin
+# ----------------------------------------------------------------------------
+# The builder puts its root buffer at the middle of the sinks, about 60 um
+# from the pin, and the pin's driver then took 73 ps with 150 ps of slew to
+# reach it. A buffer at the pin drives that wire instead.
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box   [[$block findBTerm clk] getBBox]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set pin_buffer [odb::dbInst_create $block $root_master clk_pin_buffer]
+set pin_net    [odb::dbNet_create $block clk_pin_buffer_out]
+$pin_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $pin_net
+}
+[$pin_buffer findITerm A] connect $clock_net
+[$pin_buffer findITerm Y] connect $pin_net
+$pin_buffer setLocation [expr {[$pin_box xMax] + 2 * $dbu}] \
+    [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$root_master getHeight] / 2}]
+$pin_buffer setPlacementStatus PLACED
+global_connect
 
 # ----------------------------------------------------------------------------
 # Long leaf nets
@@ -88,6 +130,21 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+report_clock_arrivals tree
+
+# ----------------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------------
+# The builder balances the ungated branch and the shallower gated ones with
+# chains of delay buffers, from its own estimate. With the tree built, the
+# port registers sat 21 ps after the mean register arrival at FF and missed
+# input hold by 11 ps after global routing. Chains are shortened until each
+# branch sits at the mean, and the ungated branch, which holds the port
+# registers, 10 ps before it.
+trim_delay_chains 10.0
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals trimmed
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -104,6 +161,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_clock_skew
+report_clock_arrivals repaired
 report_worst_slack -max
 report_worst_slack -min
 report_tns

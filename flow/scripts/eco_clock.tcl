@@ -2,9 +2,8 @@
 # eco_clock.tcl
 # Flavour swaps and clock records on the routed block, from extracted timing
 # ============================================================================
-# The sign-off helpers that the SDC
-# sources define a mean_clock_arrival of their own, which replaces the one in
-# clock_leaves.tcl once the SDC is read, so the mean here has its own name.
+# The sign-off helpers that the SDC sources define a mean_clock_arrival of
+# their own, so the mean here has another name.
 proc mean_sink_arrival {pins} {
     set sum 0.0
     set count 0
