@@ -39,6 +39,7 @@ bench:
 # ----------------------------------------------------------------------------
 -include flow/wdec_slice.mk
 -include flow/wdec_cluster.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Project checks on the final layouts
