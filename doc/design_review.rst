@@ -6,8 +6,10 @@ Weight Decompression Cluster: Design Review
 ===========
 
 The findings R1 to R8 come from the review of the architecture before design
-work, and a later reading of the design added three cases, S1 to S3. Each finding below was worked as a concrete failing case, and the
-design was changed where the case held. Testbench runs are named by their
+work, and a later reading of the design added three cases, S1 to S3. C1 to C3
+come from the review of the clock budget that replaced the first one after the
+first full pass. Each finding below was worked as a concrete failing case, and
+the design was changed where the case held. Testbench runs are named by their
 ``+test`` argument. A run or script marked planned is not yet written.
 
 .. list-table::
@@ -40,12 +42,13 @@ design was changed where the case held. Testbench runs are named by their
      - Word 0 and the seeds of set 0 are captured from the write stream while
        the bank fills. The seed words of set 1 are read in free cycles, with
        streaming reads first. The bound counts from the slice pins and
-       includes the gate wake-up. As built, the two tail reads fall in the
-       first two cycles of a block, before the first streaming read is due,
-       so the two never meet.
+       includes the gate wake-up. As built, the two tail reads take the two
+       cycles after a block start, in which the stream always waits for its
+       word buffer, so a tail read cannot meet a streaming read.
      - slice assertion at every block start in every run (7 cycles measured);
        slice assertion that set 1's seeds are read before step 256;
-       ``back_to_back`` (idle and busy slices)
+       bitstream-buffer assertion in every run that no tail read is due with
+       a streaming read; ``back_to_back`` (idle and busy slices)
    * - R3
      - With the whole slice tree gated at its root, a word arriving at an idle
        slice was never captured and its credit never returned, so dispatch to
@@ -142,3 +145,39 @@ design was changed where the case held. Testbench runs are named by their
        is emptied in the same reset, has no credit pulse in flight when
        ``core_rst_n`` rises, and returns credits only for beats removed.
      - ``resets`` (link state after each core reset); ``backpressure``
+   * - C1
+     - The spine registers were balanced into the same window as the slice
+       clock pins (at most 320 ps). The slice registers then arrive a whole
+       slice insertion later (525 to 560 ps), so the flat skew is at least
+       260 ps against 100, and the 560 spine-to-slice inputs arrive about
+       180 ps early, each needing about 190 ps of hold delay at SS.
+     - serious
+     - The top tree's window covers the slice clock pins alone (at most
+       290 ps, spread at most 30 ps). Spine registers, the north and south
+       strips included, are balanced to the slice pin arrival plus the
+       slice's own insertion from its timing model.
+     - flat-4 (skew over every core_clk register and SRAM clock pin at most
+       100 ps, hold at FF on every spine-to-slice input, and the clock
+       arrival report)
+   * - C2
+     - A slice tree of 260 ps has no margin in LVT. The trunk from the west
+       pin to the far corner takes 115 to 127 ps, branch buffers 35 to 40 ps,
+       a gate 50 to 55 ps and leaf buffers 40 ps, 240 to 262 ps in all, or
+       252 to 275 ps with OCV. A slice gate and a unit gate in series add
+       about 50 ps.
+     - serious
+     - The slice's clock buffers and gates are SLVT. Every unit gate is
+       clocked from the slice clock pin and takes the slice enable combined
+       with its own, so no two gates stand in series. The budget is 290 ps
+       from the core_clk pin to the slice clock pins and 290 ps inside the
+       slice.
+     - slice-r9 (insertion by tree level inside the slice, at most 290 ps to
+       every register and SRAM clock pin); flat-4 (insertion at most 600 ps)
+   * - C3
+     - The north strip is about 850 um from the clock pin. At 0.32 ps/um and
+       a leaf stage it arrived at 312 ps (328 ps with OCV), beyond the
+       320 ps window that it shared with the slice clock pins.
+     - minor
+     - Covered by the fix of C1. The north strip is balanced with the slice
+       registers and arrives near 540 ps.
+     - flat-4 (flat skew and the clock arrival report)

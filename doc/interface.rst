@@ -300,8 +300,8 @@ bitstream word with no free bank                  Waits at the FIFO head with ev
                                                   stop, the holding buffer fills and the stream waits. No word
                                                   is lost.
 descriptor before its bank is full                Abort. The fill bank is emptied and the block gives no output.
-tail read against a streaming read                The streaming read is issued and the tail read takes the next
-                                                  free cycle. Nothing changes at the ports.
+tail read against a streaming read                Cannot occur. The two tail reads take the two cycles after a
+                                                  block start, while the stream waits for its word buffer.
 transpose write against a read                    Cannot occur. The writer and the reader use different SRAM
                                                   sets, and each touches one SRAM at most once per cycle.
 credit returned as the last one is used           The count is taken at the start of the cycle. A release in

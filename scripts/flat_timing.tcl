@@ -62,6 +62,18 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/wdec_cluster_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# In mode shift scan_en holds every clock gate open, and OpenSTA passes no
+# edge through a gate whose test enable is a constant, so the registers
+# behind the gates had no clock (flat-3). The constant goes on the scan
+# flops' SE pins instead of the port, which selects the scan path in every
+# flop and leaves the gates' enables free, so that the clock passes.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    if {[llength $scan_enables] < 1000} { fail "only [llength $scan_enables] scan flop SE pins found" }
+    set_case_analysis 1 $scan_enables
+}
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
@@ -90,9 +102,8 @@ foreach pin [get_pins -hierarchical */clk] {
 }
 if {[llength $sinks] < 1000} { fail "only [llength $sinks] core_clk sinks found" }
 
-# A clock gate held open by scan_en passes no edge in OpenSTA, so in mode
-# shift the registers behind it have no arrival. They are counted, and the
-# clock targets are judged in mode func, where every sink must have one.
+# A sink without an arrival is counted; the clock targets are judged in
+# mode func.
 set arrivals {}
 set unclocked 0
 foreach pin $sinks {
@@ -113,16 +124,76 @@ set skew     [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 # it is reported at the first cell input on its net inside the slice.
 set out [open $report_dir/clock_arrival_${mode}_$corner.txt w]
 puts $out [format "%-60s %10s" pin arrival_ps]
+set groups [dict create slice_clock_pin {} sram_clock_pin {} port_register {}]
 foreach slice $slices {
     set loads [get_pins -quiet -of_objects [get_nets [get_full_name $slice]/clk] -filter "direction == input"]
     set port_arrival [lindex [lsort -real [lmap load $loads { get_property $load arrival_max_rise }]] 0]
     if {$port_arrival eq "" || [string match *inf* $port_arrival]} { fail "no arrival at [get_full_name $slice]/clk" }
     puts $out [format "%-60s %10.1f" [get_full_name $slice]/clk $port_arrival]
+    dict lappend groups slice_clock_pin $port_arrival
 }
 foreach entry $arrivals {
     if {[string match */u_macro/clk [lindex $entry 0]]} {
         puts $out [format "%-60s %10.1f" {*}$entry]
+        dict lappend groups sram_clock_pin [lindex $entry 1]
     }
+}
+
+# Port registers
+# The registers behind a slice port are found by walking its net into the
+# slice through buffers and gates, forward from an input and backward from
+# an output, up to the first register. clk and scan_en reach no single
+# register, so they are left out.
+proc is_register {cell} {
+    return [regexp {^(SDF|DFF)} [get_property $cell ref_name]]
+}
+proc port_registers {pin depth} {
+    set cell [get_cells -of_objects $pin]
+    if {[is_register $cell]} { return [list $cell] }
+    if {$depth == 0 || [regexp {^(ICG|fakeram)} [get_property $cell ref_name]]} { return {} }
+    set found {}
+    set side [expr {[get_property $pin direction] eq "input" ? "output" : "input"}]
+    foreach other [get_pins -quiet -of_objects $cell -filter "direction == $side"] {
+        set net [get_nets -quiet -of_objects $other]
+        if {$net eq ""} continue
+        foreach next [get_pins -quiet -of_objects $net -filter "direction == [get_property $pin direction]"] {
+            if {[get_property [get_cells -of_objects $next] is_hierarchical]} continue
+            lappend found {*}[port_registers $next [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+puts $out ""
+puts $out [format "%-24s %-76s %10s" port register_clock_pin arrival_ps]
+foreach slice $slices {
+    set name [get_full_name $slice]
+    foreach port [get_pins $name/*] {
+        set port_name [string range [get_full_name $port] [string length $name/] end]
+        if {$port_name in {clk scan_en}} continue
+        set direction [get_property $port direction]
+        set ends [get_pins -quiet -of_objects [get_nets $name/$port_name] \
+            -filter "direction == [expr {$direction eq "input" ? "input" : "output"}]"]
+        set registers {}
+        foreach end $ends { lappend registers {*}[port_registers $end 8] }
+        if {![llength $registers]} { fail "no register behind $name/$port_name" }
+        foreach register [lsort -unique $registers] {
+            set clock_pin [get_pins [get_full_name $register]/CLK]
+            set arrival [get_property $clock_pin arrival_max_rise]
+            if {$arrival eq "" || [string match *inf* $arrival]} { fail "no arrival at [get_full_name $clock_pin]" }
+            puts $out [format "%-24s %-76s %10.1f" $name/$port_name [get_full_name $clock_pin] $arrival]
+            dict lappend groups port_register $arrival
+            dict lappend groups "port_register $name" $arrival
+        }
+    }
+}
+
+# Spread of each group
+puts $out ""
+puts $out [format "%-24s %6s %10s %10s %10s" group count earliest_ps latest_ps spread_ps]
+dict for {group values} $groups {
+    set values [lsort -real $values]
+    puts $out [format "%-24s %6d %10.1f %10.1f %10.1f" [string map {" " :} $group] [llength $values] \
+        [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 close $out
 
@@ -140,6 +211,7 @@ foreach {label value} [list \
     puts [format "flat_timing: %-22s %s" $label $value]
 }
 close $summary
+if {$unclocked > 0} { fail "$mode $corner: $unclocked core_clk sinks without a clock arrival" }
 if {$worst < 0} { fail "$mode $corner worst $check slack [format %.1f $worst] ps" }
 puts "flat_timing: PASS $mode $corner"
 exit 0
