@@ -58,15 +58,17 @@ cluster_inputs_floorplan = $(CLUSTER_DIR)/scan.stamp flow/scripts/cluster_floorp
 cluster_inputs_macros    = $(CLUSTER_DIR)/floorplan.stamp flow/scripts/cluster_macros.tcl $(CLUSTER_COMMON)
 cluster_inputs_pins      = $(CLUSTER_DIR)/macros.stamp flow/scripts/cluster_pins.tcl $(CLUSTER_COMMON)
 cluster_inputs_pdn       = $(CLUSTER_DIR)/pins.stamp flow/scripts/cluster_pdn.tcl $(CLUSTER_COMMON)
-cluster_inputs_place     = $(CLUSTER_DIR)/pdn.stamp flow/scripts/cluster_place.tcl flow/scripts/cluster_scan_chains.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
-cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/cluster_repair.tcl $(CLUSTER_COMMON)
+cluster_inputs_place     = $(CLUSTER_DIR)/pdn.stamp flow/scripts/cluster_place.tcl flow/scripts/cluster_rc.tcl flow/scripts/cluster_scan_chains.tcl flow/scripts/scan_chains.tcl $(CLUSTER_COMMON)
+cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/cluster_repair.tcl flow/scripts/cluster_rc.tcl $(CLUSTER_COMMON)
 cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $(CLUSTER_COMMON)
 cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
 cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
-cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl flow/scripts/clock_leaves.tcl $(CLUSTER_COMMON)
-cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl $(CLUSTER_COMMON)
-cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl $(CLUSTER_COMMON)
-cluster_inputs_final        = $(CLUSTER_DIR)/route.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
+cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl flow/scripts/cluster_rc.tcl flow/scripts/clock_leaves.tcl $(CLUSTER_COMMON)
+cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl flow/scripts/cluster_rc.tcl $(CLUSTER_COMMON)
+cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl flow/scripts/clock_trunk.tcl flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl $(CLUSTER_COMMON)
+cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/cluster_eco.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl \
+                              flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl constraints/wdec_cluster_eco.sdc $(CLUSTER_COMMON)
+cluster_inputs_final        = $(CLUSTER_DIR)/eco.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
 cluster_inputs_gds          = $(CLUSTER_DIR)/final.stamp flow/scripts/stream_gds.sh $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_DIR)/final.gds
 
 cluster_script_scan      = scan.tcl
@@ -80,6 +82,7 @@ cluster_script_detail    = detail.tcl
 cluster_script_cts          = cluster_cts.tcl
 cluster_script_global_route = cluster_route.tcl
 cluster_script_route        = cluster_detail_route.tcl
+cluster_script_eco          = cluster_eco.tcl
 cluster_script_final        = finish.tcl
 
 $(CLUSTER_DIR)/scan.stamp:      $(CLUSTER_DIR)/synth.stamp $(SLICE_ABSTRACT)
@@ -95,7 +98,8 @@ $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports
 $(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS)
 $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
-$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/route.stamp
+$(CLUSTER_DIR)/eco.stamp:          $(CLUSTER_DIR)/route.stamp
+$(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/eco.stamp
 $(CLUSTER_DIR)/gds.stamp:          $(CLUSTER_DIR)/final.stamp
 
 $(CLUSTER_DIR)/scan.odb:      $(CLUSTER_DIR)/synth.v
@@ -109,7 +113,8 @@ $(CLUSTER_DIR)/detail.odb:    $(CLUSTER_DIR)/repair.odb
 $(CLUSTER_DIR)/cts.odb:          $(CLUSTER_DIR)/detail.odb
 $(CLUSTER_DIR)/global_route.odb: $(CLUSTER_DIR)/cts.odb
 $(CLUSTER_DIR)/route.odb:        $(CLUSTER_DIR)/global_route.odb
-$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/route.odb
+$(CLUSTER_DIR)/eco.odb:          $(CLUSTER_DIR)/route.odb
+$(CLUSTER_DIR)/final.odb:        $(CLUSTER_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Rules
@@ -154,7 +159,7 @@ $(CLUSTER_DIR)/reports/ir.txt: $(CLUSTER_DIR)/ir.stamp $(CLUSTER_DIR)/detail.odb
 # ----------------------------------------------------------------------------
 .PHONY: cluster_synth cluster_scan cluster_floorplan cluster_macros cluster_pins cluster_pdn \
         cluster_place cluster_repair cluster_detail cluster_report cluster_ir cluster_check \
-        cluster_cts cluster_global_route cluster_route cluster_final cluster_gds
+        cluster_cts cluster_global_route cluster_route cluster_eco cluster_final cluster_gds
 
 cluster_synth:     $(CLUSTER_DIR)/synth.v
 cluster_scan:      $(CLUSTER_DIR)/scan.odb
@@ -170,6 +175,7 @@ cluster_ir:        $(CLUSTER_DIR)/reports/ir.txt
 cluster_cts:          $(CLUSTER_DIR)/cts.odb
 cluster_global_route: $(CLUSTER_DIR)/global_route.odb
 cluster_route:        $(CLUSTER_DIR)/route.odb
+cluster_eco:          $(CLUSTER_DIR)/eco.odb
 cluster_final:        $(CLUSTER_DIR)/final.odb
 cluster_gds:          $(CLUSTER_DIR)/final.gds
 

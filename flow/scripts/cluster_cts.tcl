@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] views.tcl]
 open_stage detail
+source [file join [file dirname [info script]] cluster_rc.tcl]
 
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
@@ -43,9 +44,12 @@ puts "cts: [llength $slice_pins] slice clock pins, [llength $spine_sinks] spine 
 # spine to the centre of the slice rows. There the tree splits north and
 # south, twice, so that every slice row is reached over the same length of
 # wire and the same number of buffers. A leaf buffer on the row drives the
-# west and east slice pins, 15 um away on either side. Repeaters every
-# 150 um gave the earliest arrival, about 0.5 ps/um at the slow corner.
-set tree_cell    BUFx12f_ASAP7_75t_L
+# west and east slice pins, 15 um away on either side. With LVT repeaters
+# every 150 um on the lower layers the slice pins arrived 530 ps after
+# core_clk (flat-3), about 0.5 ps/um over the 750 um to the north row. The
+# tree now has SLVT repeaters, and its trunk takes wide wires on M7 where
+# the router puts it there (clock_trunk.tcl).
+set tree_cell    BUFx16f_ASAP7_75t_SL
 set max_segment  150.0
 set tree_buffers {}
 
@@ -115,19 +119,21 @@ branch slice_clk $tree_x $centre_y $trunk $rows
 puts [format "cts: slice H-tree of %d buffers, trunk at x %.2f um up to %.2f um" \
     [llength $tree_buffers] $tree_x $centre_y]
 
+
 # ----------------------------------------------------------------------------
 # Spine ladders and taps
 # ----------------------------------------------------------------------------
-# The slice flops settle 400 to 540 ps after their pin at the slow corner,
+# The slice flops settle about 210 to 290 ps after their pin at the slow corner,
 # so the spine's register groups must start well after the H-tree leaves.
 # Beside each row leaf a ladder of BUFx4 rungs, about 26 ps apart, continues
 # from the leaf's input net. Every register group (each clock gate, and each
 # band of ungated flops) has a tap buffer of its own on one rung, and belongs
 # to the row nearest it.
 set ladder_cell  BUFx4_ASAP7_75t_L
-set tap_cell     BUFx4_ASAP7_75t_L
+set tap_cell     BUFx12f_ASAP7_75t_SL
+set near_cell    BUFx8_ASAP7_75t_SL
 set ladder_steps 32
-set first_rung   18
+set first_rung   10
 
 set rungs {}
 foreach row $rows {
@@ -170,14 +176,37 @@ foreach sink $spine_sinks {
     }
 }
 
+# A BUFx4 tap drove the wire to a gate up to 150 um away with 250 ps of
+# slew at the gate (cluster-r4), and the wire estimate missed a third of its
+# delay. Taps are SLVT and larger, and a group more than 60 um from its tap
+# gets a repeater beside it.
 set tap_nets {}
+set near_count 0
 dict for {name group} $groups {
     lassign $group row sinks
     set rung [lindex [dict get $rungs $row] $first_rung]
-    set net [place_buffer $tap_cell $name [expr {$tree_x + 4}] $row $rung]
+    set tap_x [expr {$tree_x + 4}]
+    set net [place_buffer $tap_cell $name $tap_x $row $rung]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        set sum_x [expr {$sum_x + double($x) / $dbu}]
+        set sum_y [expr {$sum_y + double($y) / $dbu}]
+    }
+    set group_x [expr {$sum_x / [llength $sinks]}]
+    set group_y [expr {$sum_y / [llength $sinks]}]
+    if {abs($group_x - $tap_x) + abs($group_y - $row) > 60.0} {
+        set net [place_buffer $near_cell ${name}_near \
+            [expr {$group_x + 0.15 * ($tap_x - $group_x)}] [expr {$group_y + 0.15 * ($row - $group_y)}] $net]
+        incr near_count
+    }
     foreach sink $sinks { $sink connect $net }
-    lappend tap_nets [$net getName]
+    # A gate's tap net has its gate for only sink, and the builder made a
+    # tree of four levels across 300 um for one such net (cluster-r5).
+    if {[llength $sinks] > 1} { lappend tap_nets [$net getName] }
 }
+puts "cts: $near_count groups with a repeater beside them"
 puts "cts: [dict size $groups] spine register groups on ladders of $ladder_steps rungs"
 
 global_connect
@@ -218,6 +247,9 @@ split_long_leaves 45.0
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
+# Estimated again first: without it repair_clock_nets stopped with EST-0104
+# once the gates' tap nets were left out of the builder's list.
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
@@ -370,7 +402,7 @@ proc choose_rungs {target} {
 # Rungs are 25 ps apart, so a tap that stays more than 6 ps off its target
 # is then sized one step up (earlier) or down (later). A tap is sized in one
 # direction only, to avoid chasing the changing rung loads.
-set tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tap_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tap_trend {}
 proc size_taps {target} {
     set sized 0
@@ -445,9 +477,9 @@ clock_report $reports/clock_tree_before_repair.txt
 # repair may not cost setup. The last setup pass keeps every buffer, since
 # its buffer removal took out hold buffers and left the stream inputs 8 ps
 # short of hold.
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

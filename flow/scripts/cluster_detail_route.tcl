@@ -14,6 +14,20 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # open_stage set the signal layers to M2 up to TOP_LAYER, so that no signal
 # wire reaches the M8 and M9 power mesh.
+#
+# The slice H-tree's trunk takes its wide wires on M7 here, after global
+# routing: with the rule set before it, global routing overflowed without
+# end. By the fitted wire values, 150 um of trunk with its SLVT repeater
+# takes about 0.25 ps/um in the wide wire against 0.45 in the narrow one. The leaf nets to the slice pins
+# run between the supply straps on M6 and keep the default width.
+source [file join [file dirname [info script]] clock_trunk.tcl]
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match slice_clk_* [$net getName]] && ![string match *_leaf_clk [$net getName]]} {
+        lappend trunk_nets $net
+    }
+}
+assign_trunk_rule $trunk_nets
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -droute_end_iter 64 \
@@ -24,10 +38,13 @@ write_db $build_dir/route.odb
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
+# Read from the SPEF of a child session, as in the slice's repair
+# (parasitics.tcl).
+source [file join [file dirname [info script]] parasitics.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+annotate_from_child $build_dir/route.odb $build_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] cluster_scan_chains.tcl]
 open_stage pdn
+source [file join [file dirname [info script]] cluster_rc.tcl]
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] views.tcl]
 open_stage cts
+source [file join [file dirname [info script]] cluster_rc.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
@@ -37,7 +38,7 @@ report_tns
 # the collection stages' long nets (limit 320), and whose hold at the fast
 # corner fell to -34 ps where global routing had left it just met.
 repair_design -slew_margin 35 -cap_margin 20
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose

@@ -79,12 +79,21 @@ proc port_branch_flops {flops clock} {
 # ----------------------------------------------------------------------------
 # Segments and chains
 # ----------------------------------------------------------------------------
-# A segment is cut in two around its slice. The first part runs from the
-# north down to the slice pin over the flops north of it, by falling y. The
-# second starts beside the slice pin and takes the flops south of it, out
-# along one side and back along the other. With the whole segment ahead of
-# the slice, each slice scan_out ran to the north strip, and that hop missed
-# setup by 124.6 ps (cluster-s1).
+# A segment is cut in two around its slice. The flops at or above the slice
+# pin are split by x: the chain runs down the west half to the slice pin and
+# comes back up the east half after the flops south of the pin, which it
+# takes out along one side and back along the other. Every chain thus leaves
+# and returns to the north strip over flops of its own. With the whole
+# segment ahead of the slice, each slice scan_out ran to the north strip, and
+# that hop missed setup by 124.6 ps (cluster-s1). With the way back left
+# empty, the last hop of each chain ran 600 to 940 um from the south of the
+# spine to its end flop, and missed setup by 73.5 ps in mode func (cluster-s4).
+proc split_by_x {members} {
+    set members [lsort -integer -index 1 $members]
+    set half [expr {[llength $members] / 2}]
+    return [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]]
+}
+
 proc order_segment {flops target} {
     lassign $target target_x target_y
     set north {}
@@ -93,18 +102,13 @@ proc order_segment {flops target} {
         lassign [$flop getLocation] x y
         if {$y >= $target_y} { lappend north [list $flop $x $y] } else { lappend south [list $flop $x $y] }
     }
-    if {[llength $south] < 2} {
-        set north [lsort -integer -index 2 $north]
-        set half [expr {[llength $north] / 2}]
-        set south [concat $south [lrange $north 0 [expr {$half - 1}]]]
-        set north [lrange $north $half end]
-    }
-    set south [lsort -integer -index 1 $south]
-    set half [expr {[llength $south] / 2}]
-    set out  [lsort -integer -decreasing -index 2 [lrange $south 0 [expr {$half - 1}]]]
-    set back [lsort -integer -increasing -index 2 [lrange $south $half end]]
-    set north [lsort -integer -decreasing -index 2 $north]
-    return [list [lmap member $north { lindex $member 0 }] [lmap member [concat $out $back] { lindex $member 0 }]]
+    lassign [split_by_x $north] down up
+    lassign [split_by_x $south] out back
+    set down [lsort -integer -decreasing -index 2 $down]
+    set out  [lsort -integer -decreasing -index 2 $out]
+    set back [lsort -integer -increasing -index 2 $back]
+    set up   [lsort -integer -increasing -index 2 $up]
+    return [list [lmap member $down { lindex $member 0 }] [lmap member [concat $out $back $up] { lindex $member 0 }]]
 }
 
 proc stitch_cluster_chains {} {
@@ -149,36 +153,52 @@ proc stitch_cluster_chains {} {
     set endpoints [concat $starts $finishes]
     set segment_flops [lmap flop $core_flops { expr {$flop in $endpoints ? [continue] : $flop} }]
 
-    # Segments: the spine flops are cut by height into one band per slice
-    # row, and each band by x among the chains of its row.
+    # Segments: the heights of the slice scan pins cut the spine into levels.
+    # A level's flops go to every chain whose slice pin lies at or below it,
+    # cut by x among them. The south strip is a level of its own for the
+    # chains of the lowest row, so that each of them also takes a share of the
+    # spine below its pin. Each chain then holds flops along its whole way
+    # from the north strip to its slice and back.
     set targets {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set slice [dict get $slices [expr {$chain / 2}]]
         set pin [$slice findITerm "scan_in\[[expr {$chain % 2}]\]"]
         lappend targets [list $chain {*}[pin_location $pin]]
     }
-    set rows [lsort -unique -integer [lmap target $targets { lindex $target 2 }]]
-    set by_height [lsort -integer -index 1 [lmap flop $segment_flops { list $flop [lindex [$flop getLocation] 1] }]]
-    set band_size [expr {double([llength $by_height]) / [llength $rows]}]
+    # Pins within 20 um of each other count as one height.
+    set dbu [$block getDbUnitsPerMicron]
+    set heights {}
+    foreach y [lsort -integer [lmap target $targets { lindex $target 2 }]] {
+        if {![llength $heights] || $y - [lindex $heights end] > 20 * $dbu} { lappend heights $y }
+    }
+    set south_line [expr {1 << 40}]
+    dict for {index slice} $slices {
+        set south_line [expr {min($south_line, [[$slice getBBox] yMin])}]
+    }
+    set levels [dict create]
+    foreach flop $segment_flops {
+        lassign [$flop getLocation] x y
+        set level [expr {$y < $south_line ? 0 : 1}]
+        foreach height [lrange $heights 1 end] {
+            if {$y >= $height} { incr level }
+        }
+        dict lappend levels $level [list $flop $x]
+    }
     set segments [dict create]
-    set row_index 0
-    foreach row $rows {
-        set band [lrange $by_height [expr {round($row_index * $band_size)}] [expr {round(($row_index + 1) * $band_size) - 1}]]
-        set band [lsort -integer -index 1 [lmap member $band {
-            set flop [lindex $member 0]
-            list $flop [lindex [$flop getLocation] 0]
+    for {set chain 0} {$chain < $core_chains} {incr chain} { dict set segments $chain {} }
+    dict for {level members} $levels {
+        set limit [lindex $heights [expr {max(0, $level - 1)}]]
+        set level_chains [lsort -integer -index 1 [lmap target $targets {
+            expr {[lindex $target 2] <= $limit + 20 * $dbu ? [list [lindex $target 0] [lindex $target 1]] : [continue]}
         }]]
-        set row_chains [lsort -integer -index 1 [lmap target $targets {
-            expr {[lindex $target 2] == $row ? [list [lindex $target 0] [lindex $target 1]] : [continue]}
-        }]]
-        set share [expr {double([llength $band]) / [llength $row_chains]}]
+        set members [lsort -integer -index 1 $members]
+        set share [expr {double([llength $members]) / [llength $level_chains]}]
         set position 0
-        foreach row_chain $row_chains {
-            set members [lrange $band [expr {round($position * $share)}] [expr {round(($position + 1) * $share) - 1}]]
-            dict set segments [lindex $row_chain 0] [lmap member $members { lindex $member 0 }]
+        foreach level_chain $level_chains {
+            set part [lrange $members [expr {round($position * $share)}] [expr {round(($position + 1) * $share) - 1}]]
+            dict lappend segments [lindex $level_chain 0] {*}[lmap member $part { lindex $member 0 }]
             incr position
         }
-        incr row_index
     }
 
     # Stitch the core chains through the slices

@@ -4,8 +4,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] views.tcl]
-# The slice's routed repair stage (eco.tcl) comes between routing and fill.
-open_stage [dict get {wdec_slice eco wdec_cluster route} $level]
+# Each level's routed repair (eco.tcl, cluster_eco.tcl) comes between
+# routing and fill.
+open_stage eco
 
 # ----------------------------------------------------------------------------
 # Fill
