@@ -87,6 +87,16 @@ idle_power: build/wdec_slice/final.odb
 idle_power_selftest: build/wdec_slice/final.odb
 	FLOW_HOME=$(FLOW_HOME) scripts/idle_power.sh --selftest --out build/idle_power_selftest
 
+# The whole cluster, every slice and the spine at gate level. The self-test
+# takes the measurement of the same folder, which it makes
+# first when it is missing, because one takes about half an hour.
+.PHONY: cluster_idle_power cluster_idle_power_selftest
+cluster_idle_power: build/wdec_slice/final.odb build/wdec_cluster/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/idle_power.sh --cluster --out build/cluster_idle_power
+
+cluster_idle_power_selftest: build/wdec_slice/final.odb build/wdec_cluster/final.odb
+	FLOW_HOME=$(FLOW_HOME) scripts/idle_power.sh --cluster --selftest --out build/cluster_idle_power
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------

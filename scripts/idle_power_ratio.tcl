@@ -3,8 +3,11 @@
 # Idle to full-load standard-cell power ratio
 # ============================================================================
 # tclsh scripts/idle_power_ratio.tcl IDLE_REPORTS WORKLOAD_REPORTS
-# Each folder holds annotation.txt, pins.txt and power.json from
-# idle_power.tcl. Exit status 1 is a failed or unreadable check.
+# tclsh scripts/idle_power_ratio.tcl --cluster IDLE_FOLDER WORKLOAD_FOLDER
+# Each reports folder holds annotation.txt, pins.txt and power.json from
+# idle_power.tcl. A cluster folder holds one reports folder for the spine,
+# with slices.txt, and one for each slice instance that slices.txt names.
+# Exit status 1 is a failed or unreadable check.
 
 package require json
 
@@ -89,6 +92,116 @@ proc read_run {name folder} {
     return $run
 }
 
+proc mw {watts} {
+    return [format %.3f [expr {$watts * 1e3}]]
+}
+
+# ============================================================================
+# Cluster
+# ============================================================================
+# The spine's reports come from the cluster database, in which the slices are
+# macros with their timing model, so its Macro group is the slices' model and
+# stays out of every sum. Each slice instance has reports of its own, and the
+# verdict is on the sum of the standard-cell power of all the parts.
+proc slice_list {folder} {
+    set slices {}
+    foreach line [split [read_file $folder/spine/slices.txt] \n] {
+        set line [string trim $line]
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $line]} {
+            fail "unparsed slice instance '$line' in $folder/spine/slices.txt"
+        }
+        lappend slices $line
+    }
+    if {![llength $slices]} {
+        fail "no slice instance in $folder/spine/slices.txt"
+    }
+    return $slices
+}
+
+proc judge_cluster {idle_folder workload_folder} {
+    global ratio_limit share_limit
+    set slices [slice_list $idle_folder]
+    if {[slice_list $workload_folder] ne $slices} {
+        fail "the idle and workload runs name different slice instances"
+    }
+    set parts [concat spine $slices]
+    foreach folder [list $idle_folder $workload_folder] {
+        foreach path [glob -nocomplain -type d $folder/*] {
+            set name [file tail $path]
+            if {$name ni $parts} {
+                fail "$path is neither the spine nor a slice instance of the cluster"
+            }
+        }
+    }
+
+    puts [format "%-9s %-9s %9s %9s %7s %9s %9s %9s %13s %9s" \
+        part run "VCD pins" pins share "seq. mW" "comb. mW" "clock mW" "std cells mW" "macro mW"]
+    set totals {idle 0.0 workload 0.0 idle_sram 0.0 workload_sram 0.0}
+    foreach part $parts {
+        foreach name {idle workload} folder [list $idle_folder $workload_folder] {
+            set run [read_run "$part $name" $folder/$part]
+            dict set runs $part $name $run
+            puts [format "%-9s %-9s %9d %9d %6.2f%% %9s %9s %9s %13s %9s" $part $name \
+                [dict get $run vcd] [dict get $run pins] [expr {100.0 * [dict get $run share]}] \
+                [mw [dict get $run Sequential]] [mw [dict get $run Combinational]] [mw [dict get $run Clock]] \
+                [mw [dict get $run cells]] [mw [dict get $run Macro]]]
+            dict set totals $name [expr {[dict get $totals $name] + [dict get $run cells]}]
+            if {$part ne "spine"} {
+                dict set totals ${name}_sram [expr {[dict get $totals ${name}_sram] + [dict get $run Macro]}]
+            }
+        }
+    }
+
+    puts ""
+    puts [format "%-9s %14s %19s %8s" part "idle mW" "full load mW" ratio]
+    foreach part $parts {
+        set idle [dict get $runs $part idle cells]
+        set workload [dict get $runs $part workload cells]
+        set ratio [expr {$workload > 0 ? [format "%.2f%%" [expr {100.0 * $idle / $workload}]] : "-"}]
+        puts [format "%-9s %14s %19s %8s" $part [mw $idle] [mw $workload] $ratio]
+    }
+    set idle [dict get $totals idle]
+    set workload [dict get $totals workload]
+    if {$workload <= 0} {
+        fail "cluster workload standard-cell power is zero"
+    }
+    set ratio [expr {$idle / $workload}]
+    set figure [format "%.2f%%" [expr {100.0 * $ratio}]]
+    puts [format "%-9s %14s %19s %8s" cluster [mw $idle] [mw $workload] $figure]
+    puts [format "SRAMs of every slice, not judged: idle %s mW, full load %s mW" \
+        [mw [dict get $totals idle_sram]] [mw [dict get $totals workload_sram]]]
+
+    foreach part $parts {
+        foreach name {idle workload} {
+            set share [dict get $runs $part $name share]
+            if {$share < $share_limit} {
+                fail [format "%s %s: the activity file annotated %.1f%% of the pins, below %.0f%%" \
+                    $part $name [expr {100.0 * $share}] [expr {100.0 * $share_limit}]]
+            }
+        }
+    }
+    if {$ratio > $ratio_limit} {
+        fail [format "idle standard-cell power of the cluster is %s of full load, above %.0f%%" \
+            $figure [expr {100.0 * $ratio_limit}]]
+    }
+    puts [format "idle_power: pass, idle standard-cell power of the cluster is %s of full load (limit %.0f%%)" \
+        $figure [expr {100.0 * $ratio_limit}]]
+}
+
+if {[lindex $argv 0] eq "--cluster"} {
+    if {$argc != 3} {
+        fail "usage: tclsh idle_power_ratio.tcl --cluster IDLE_FOLDER WORKLOAD_FOLDER"
+    }
+    judge_cluster [lindex $argv 1] [lindex $argv 2]
+    exit 0
+}
+
+# ============================================================================
+# Slice
+# ============================================================================
 if {$argc != 2} {
     fail "usage: tclsh idle_power_ratio.tcl IDLE_REPORTS WORKLOAD_REPORTS"
 }
@@ -98,9 +211,6 @@ set workload [read_run workload [lindex $argv 1]]
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
-proc mw {watts} {
-    return [format %.3f [expr {$watts * 1e3}]]
-}
 
 puts [format "%-9s %9s %9s %7s %11s %13s %9s %15s %12s" \
     run "VCD pins" pins share "seq. mW" "comb. mW" "clock mW" "std cells mW" "SRAM mW"]
