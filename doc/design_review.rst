@@ -47,8 +47,8 @@ the design was changed where the case held. Testbench runs are named by their
        word buffer, so a tail read cannot meet a streaming read.
      - slice assertion at every block start in every run (7 cycles measured);
        slice assertion that set 1's seeds are read before step 256;
-       bitstream-buffer assertion in every run that no tail read is due with
-       a streaming read; ``back_to_back`` (idle and busy slices)
+       a k-induction proof, run outside the repository, that no tail read is
+       due with a streaming read; ``back_to_back`` (idle and busy slices)
    * - R3
      - With the whole slice tree gated at its root, a word arriving at an idle
        slice was never captured and its credit never returned, so dispatch to

@@ -10,7 +10,7 @@ bitstreams. Eight identical decoder slices, hardened once and placed eight
 times, sit around a spine of top-level logic. A slice turns one 64 x 64 block
 into 4,096 BF16 values every 512 cycles of the 1.1 GHz core clock, so the
 cluster delivers 64 weights per cycle on a 1,024-bit link. The design is
-implemented in ASAP7 with about 222,000 placed cells and 88 SRAM macros.
+implemented in ASAP7 with about 560,000 placed cells and 88 SRAM macros.
 
 The two levels are listed below. Their names are those of the sign-off limits.
 
@@ -151,25 +151,85 @@ extreme exponents.
 
 The slice pipeline is listed below in data-flow order. Every stage runs at
 eight values per cycle and every buffer between stages is double, so a slice
-sustains one block per 512 cycles. The cell figures are estimates that the
-first synthesis replaces.
+sustains one block per 512 cycles. Cells are the standard cells of the
+synthesized netlist before scan insertion, and registers are its flip-flops,
+both from the hierarchical statistics of the synthesis in slice-r9.
 
-==================  ==================  ====================================  ===========================  =======
-Unit                Module              Function                              Macros                       Cells
-==================  ==================  ====================================  ===========================  =======
-ingress             ``wdec_ingress``    port FIFO, word decode, bank fill,    none                         1,500
+==================  ==================  ====================================  ===========================  ======  =========
+Unit                Module              Function                              Macros                       Cells   Registers
+==================  ==================  ====================================  ===========================  ======  =========
+ingress             ``wdec_ingress``    port FIFO, word decode, bank fill,    none                         6,204   1,330
                                         sign writes, block queue
-bitstream buffer    ``wdec_bitbuf``     two banks, read scheduler             2 x ``fakeram7_128x64``      1,000
-sign store          ``wdec_signs``      128 sign vectors                      1 x ``fakeram7_128x64``      500
-trellis lanes       ``wdec_lane`` x 8   state, seed, hash, byte sum           none                         6,000
-row pass            ``wdec_row_pass``   row FWHT, column signs                none                         5,000
-transpose buffer    ``wdec_transpose``  two sets of four SRAMs, staging       8 x ``fakeram_256x64``       5,000
-column pass         ``wdec_col_pass``   column FWHT, row signs, BF16          none                         6,000
-egress              ``wdec_egress``     output FIFO, release answer, advance  none                         1,000
-==================  ==================  ====================================  ===========================  =======
+bitstream buffer    ``wdec_bitbuf``     two banks, read scheduler             2 x ``fakeram7_128x64``      2,305   261
+sign store          ``wdec_signs``      128 sign vectors                      1 x ``fakeram7_128x64``      326     74
+trellis lanes       ``wdec_lane`` x 8   state, seed, hash, byte sum           none                         11,619  920
+row pass            ``wdec_row_pass``   row FWHT, column signs                none                         10,619  1,928
+transpose buffer    ``wdec_transpose``  two sets of four SRAMs, staging       8 x ``fakeram_256x64``       6,614   919
+column pass         ``wdec_col_pass``   column FWHT, row signs, BF16          none                         19,858  3,961
+egress              ``wdec_egress``     output FIFO, release answer, advance  none                         3,136   658
+slice top           ``wdec_slice``      reset stage, four clock gates, idle   none                         25      3
+total                                                                         11                           60,706  10,054
+==================  ==================  ====================================  ===========================  ======  =========
 
-The total is 26,000 cells per slice. With 14,000 cells in the spine the
-cluster has 8 * 26,000 + 14,000 = 222,000 cells and 8 * 11 = 88 macros.
+A lane takes 1,444 cells (1,511 for lane 0). The synthesis report counts
+60,717 cells with the 11 macros. The two passes take 30,477 cells, half of
+the slice, and registers are a sixth of the cells. The register-heavy parts
+follow from the RTL parameters as listed below.
+
+==========================  ========================================================  =========
+Part                        Derivation                                                Registers
+==========================  ========================================================  =========
+one butterfly stage         (DELAY + 1) entries (delay line and output register) of   --
+                            8 values of WIDTH + 1 bits, 9 index bits, valid, start:
+                            (DELAY + 1) * (8 * (WIDTH + 1) + 11)
+row pass stages             WIDTH 13, 14, 15 and DELAY 4, 2, 1:                       1,286
+                            5 * 123 + 3 * 131 + 2 * 139
+column pass stages          WIDTH 19, 20, 21 and DELAY 8, 4, 2:                       2,995
+                            9 * 171 + 5 * 179 + 3 * 187
+row pass pipeline           lane sums 96 + 104, output register 211, three vectors    642
+                            of block signs 192, exponent 8, control 31
+column pass pipeline        value sums 144 + 152, magnitude 168 + 8, BF16 fields      966
+                            64 + 80 + 32, output register 130, vectors 128,
+                            exponents 17, control 43
+ingress                     FIFO 8 * 66, port register 67, per bank word 0, seeds,    1,330
+                            exponent and vectors 2 * 312, write register 72,
+                            control 39
+transpose buffer            staging 4 * 128, column output register 211, per set      919
+                            vector and exponent 2 * 72, read delay 33, control 19
+egress                      FIFO 4 * 129, output register 130, control 12             658
+lanes                       8 * (state 16, partial sums 24 + 22 + 16, hash 32,        920
+                            value 10) = 8 * 120, less 8 * 5 bits of the middle
+                            partial sum that equal bits of the low one and are
+                            merged
+bitstream buffer            next word 64, current word 48 (the 16 bits of the         261
+                            first code are never read from it), set 1 seeds 112,
+                            control 37
+==========================  ========================================================  =========
+
+The spine synthesizes to the figures below, from the cluster synthesis timed
+in flat-4, in which the slices are black boxes.
+
+==========================  =============================  ======  =========  ============================================
+Unit                        Module                         Cells   Registers  Register derivation
+==========================  =============================  ======  =========  ============================================
+slice feeders               ``wdec_slice_feeder`` x 8      13,379  5,352      8 * 669: holding buffer 2 * 257, descriptor
+                                                                              64, slice input register 67, control 24
+output collection           ``wdec_collect_stage`` x 24    6,312   3,120      24 * 130: segment 128, last, valid
+link control                ``wdec_link_control``          2,221   1,072      link register 8 * 128, control 48
+dispatch                    ``wdec_dispatch_stage`` x 4    2,192   1,068      four 256-bit bus stages with last, valid
+                                                                              and credit-return bits (261 to 273 each)
+stream ingress              ``wdec_stream_ingress``        1,325   541        two entries of 260, credits 16, control 5
+APB, registers and reset    four modules                   1,171   259        register file, crossing, reset control
+spine top                   ``wdec_spine``                 34      0
+total                                                      26,634  11,412
+==========================  =============================  ======  =========  ============================================
+
+These figures replace the first estimates of 26,000 cells per slice and 14,000
+in the spine. After synthesis the cluster has 8 * 60,717 + 26,634 = 512,370
+cells, the 88 macros included. Placement, the clock tree and repair add
+about 9%, so that the routed slice of slice-r7 (64,616 cells) and the routed
+spine of cluster-r4 (41,415 cells) give 8 * 64,616 + 41,415 = 558,343 placed
+cells. The cluster holds 8 * 11 = 88 macros.
 
 3.2 Ingress
 -----------
@@ -204,16 +264,26 @@ waits at the head of the FIFO, and every word behind it waits too.
 While a bank fills, the ingress also captures word 0 of set 0 and words 62 and
 63 of set 0 into registers of that bank. A lane can then load its seed and its
 first four codes in the step after the descriptor is decoded, without waiting
-for a read. The scheduler reads word 1 onwards of set 0 as streaming reads,
-and each lane keeps a two-word buffer ahead of its current word. The seed words
-of set 1 (words 126 and 127) are read as tail reads in cycles in which no
-streaming read is issued, and word 64 starts set 1 as a streaming read. When a
-streaming read and a tail read are due in the same cycle, the streaming read is
-issued and the tail read waits for the next free cycle. Streaming uses at most
-one cycle in four, so both tail reads complete within a few cycles of the
-block start, about 250 steps before set 1 needs them. The scheduler does not
-stop with ``advance``. It only fills the lane buffers, and a full buffer holds
-further streaming reads back.
+for a read. The scheduler reads word 1 onwards of set 0 as streaming reads
+into a one-word buffer ahead of the word that the lanes decode. The seed words
+of set 1 (words 126 and 127) are read as tail reads, and word 64 starts set 1
+as a streaming read. The scheduler does not stop with ``advance``. It only
+fills the buffer, and a full buffer holds further streaming reads back.
+
+The two tail reads take the two cycles after a block starts, and a streaming
+read never falls in either of them. The stream moves to the next bank once it
+has read word 127, before the lanes take that word at step 508, so a block
+always starts in the stream's bank, which is committed. In the start cycle the
+stream therefore issues a read, waits for the read it issued in the cycle
+before, or holds a word in its buffer. A read in flight fills the buffer in the
+next cycle, and the buffer is emptied only when the lanes take word 1 at step
+4, at least four cycles after the start. Both tail reads are done about 250
+steps before set 1 needs its seeds at step 256. The scheduler would give the
+cycle to the streaming read if both were due. A k-induction proof of the
+bitstream buffer alone, with the SRAM data left free, showed that both are
+never due in one cycle. That proof was run outside the repository, and the
+assertion that would check the same in every bench run is not yet in the
+RTL.
 
 3.4 Lanes and first-code latency
 --------------------------------
@@ -323,9 +393,12 @@ valid only in that one cycle.
 3.9 Clock gating
 ----------------
 
-The slice has one ungated branch and a tree of gates, all through the wrapper
+The slice has one ungated branch and four gates, all through the wrapper
 ``wdec_clock_gate`` (an integrated clock gate with its test enable on
-``scan_en``). The branches are listed below.
+``scan_en``). Every gate is clocked from the slice clock pin, so no two gates
+stand in series on a clock path. Each unit gate takes the slice gate's enable
+combined with its own, so that a unit is clocked only while the slice gate
+would be open. The branches are listed below.
 
 =====================  ======================================================  ==========================================
 Branch                 Clocks                                                  Enabled while
@@ -336,10 +409,17 @@ ungated ``clk``        port registers, FIFO write side, ``out_release``        a
                        stage, gate-enable logic
 slice gate             ingress read side, bitstream buffer, sign store,        slice busy, a word or release registered
                        transpose buffer and its SRAMs, egress FIFO              at the port, FIFO not empty, or reset
-lane gate              lanes                                                   the unit's own ``gate_enable``
-row-pass gate          row pass                                                the unit's own ``gate_enable``
-column-pass gate       column pass                                             the unit's own ``gate_enable``
+lane gate              lanes                                                   the slice enable and the unit's own
+                                                                               ``gate_enable``
+row-pass gate          row pass                                                the slice enable and the unit's own
+                                                                               ``gate_enable`` or reset
+column-pass gate       column pass                                             the slice enable and the unit's own
+                                                                               ``gate_enable`` or reset
 =====================  ======================================================  ==========================================
+
+The layout gives each gate one copy for every region of the slice that
+holds its registers (section 7), all with the same enable, so that each copy
+drives a short local tree.
 
 A closed gate therefore never loses a word, freezes an output or blocks a
 reset. A signal from gated logic that ungated logic samples is 0 whenever its
@@ -613,8 +693,9 @@ rows get no tap cells.
 
 Utilization is measured as standard-cell area (taps, buffers and ties
 included, fill and decap excluded) over the core area less the macro area.
-This is the figure that the project's floorplan check computes. The outline
-follows from 52% on that measure.
+This is the figure that the project's floorplan check computes. The first
+outline followed from 52% on that measure with the first estimate of 26,000
+cells, as listed below.
 
 =================================  ==========================================
 Item                               Value
@@ -662,16 +743,55 @@ mode ``func``, 410 ps for the weight link and 2.5 ns for APB.
 7. Clock tree
 =============
 
-The core clock enters at the middle of the south edge and is routed to the
-centre of the cluster, where an H-tree in the spine drives the eight slice
-clock pins at equal wire length. The spine's register groups hang from the
-branches near them. The top tree allows for each slice's own insertion delay,
-taken from its timing model, so that slice and spine leaves settle together.
-Inside a slice the SRAM clock pins hang on the register tree rather than on a
-separate macro tree, and the ungated branch is balanced against the gated
-branches. The targets are a skew of at most 100 ps over all flops and SRAM
-clock pins of the flat design and an insertion delay of at most 600 ps. Both
-are measured by project scripts on the flat routed design.
+The core clock enters at the middle of the south edge. A trunk runs up the
+middle of the spine to the centre of the slice rows, where an H-tree drives
+the eight slice clock pins over equal wire lengths. The spine's register
+groups hang from delay ladders beside the H-tree leaves. The top tree allows
+for each slice's own insertion delay, taken from its timing model, so that
+spine and slice registers settle together. The targets are a skew of at most
+100 ps over all flops and SRAM clock pins of the flat design and an insertion
+delay of at most 600 ps. Both are measured by the flat timing script on the
+routed design.
+
+The first full pass reached 1,014 ps of insertion and 264 ps of skew (run
+flat-3). About 530 ps were spent between the ``core_clk`` pin and the slice
+clock pins, at about 0.5 ps/um with LVT repeaters every 150 um on M4 and M5,
+and 400 to 540 ps inside a slice, where each unit's gate sat below the slice
+gate at the root of a tree that spanned the slice. The budget below replaces
+that tree. It holds at the slow corner over every register and SRAM clock
+pin.
+
+========================================================  ===============  =========
+Part                                                      Insertion        Spread
+========================================================  ===============  =========
+``core_clk`` pin to every slice clock pin                 at most 290 ps   30 ps
+slice clock pin to every register and SRAM clock pin      at most 290 ps   45 ps
+spine registers, north and south strips included          slice pin plus   inside the
+                                                          slice insertion  flat spread
+flat design                                               at most 580 ps   100 ps
+========================================================  ===============  =========
+
+The north slice row lies about 765 um from the clock pin, so the top half of
+the budget needs about 0.33 ps/um over the trunk. With the wire values fitted
+to the cluster's extraction, a 150 um segment of M7 with an SLVT BUFx16f
+repeater takes about 0.45 ps/um in a minimum-width wire and about 0.25 ps/um
+in a wire 0.16 um wide, so the trunk takes wide wires on M7, applied before
+detailed routing. Global routing chooses the trunk's layers: holding the
+clock nets to M6 and M7 there held every leaf net of the spine to them too,
+and routing overflowed.
+
+Inside a slice the clock pin drives an SLVT buffer at the pin and a tree of
+SLVT buffers. Each gate is copied once for every region of about 21 x 32 um
+that holds at least 32 of its registers, and the copies sit at the centre of
+their registers, so every gated tree is one or two buffer levels deep. The
+tree builder balances the ungated branch and the shallow gated ones with
+chains of delay buffers. These chains are then shortened until every branch
+sits at the mean register arrival, and the ungated branch 10 ps before it,
+because it holds the port registers and their input hold. The SRAM clock pins
+are taken off the tree during its build and hung on the leaf net of their
+own gate whose buffer is nearest the pin. The spine's register groups are
+balanced to the slice pin arrival plus the slice's own insertion, so that
+spine-to-slice paths and the port budgets see no offset.
 
 8. Power grid
 =============
