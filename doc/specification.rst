@@ -206,8 +206,8 @@ bitstream buffer            next word 64, current word 48 (the 16 bits of the   
                             control 37
 ==========================  ========================================================  =========
 
-The spine synthesizes to the figures below, from the cluster synthesis timed
-in flat-4, in which the slices are black boxes.
+The spine synthesizes to the figures below, from the cluster synthesis of
+cluster-r5, in which the slices are black boxes.
 
 ==========================  =============================  ======  =========  ============================================
 Unit                        Module                         Cells   Registers  Register derivation
