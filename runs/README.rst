@@ -338,3 +338,84 @@ was not produced by that run.
      - 0 judged
      - 25,368 die, 9,309 cells (um2)
      - ``slice_fifth_pass.rst`` (only hold open; FAIL on two stale pending rows, since removed)
+   * - slice-r9
+     - detailed route
+     - +15.3 (global route)
+     - 0
+     - +6.3 (global route)
+     - 0
+     - 0
+     - --
+     - ``clock_budget.rst`` (gates clocked from the pin and copied by region, SLVT tree)
+   * - slice-c4
+     - clock tree (scratch)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock_budget.rst`` (a gate copy for each SRAM; not routed)
+   * - slice-e3
+     - routed repair
+     - +27.9
+     - 0
+     - +0.25
+     - --
+     - --
+     - --
+     - ``clock_budget.rst`` (nothing to swap)
+   * - slice-s6
+     - sign-off (whole run)
+     - +33.6
+     - 0
+     - +0.25 (FF)
+     - --
+     - 0 judged
+     - 25,368 die, 9,156 cells (um2)
+     - ``clock_budget.rst`` (FAIL only on the stale hold row and the record of figures)
+   * - slice-s7
+     - sign-off (whole run, ``--record``)
+     - +33.6
+     - 0
+     - +0.25 (FF)
+     - --
+     - 0 judged
+     - 25,368 die, 9,156 cells (um2)
+     - ``clock_budget.rst`` (SIGNOFF PASS)
+   * - cluster-p5
+     - global placement (failed)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock_budget.rst`` (new supply grid; GPL-0305, the placer diverged)
+   * - cluster-g1
+     - global route (scratch, stopped)
+     - --
+     - --
+     - --
+     - over 25 extra passes
+     - --
+     - --
+     - ``clock_budget.rst`` (new supply grid, placed without routability mode)
+   * - cluster-c7
+     - clock tree
+     - -55.7
+     - -2,512
+     - +8.0
+     - --
+     - --
+     - --
+     - ``clock_budget.rst`` (a gate's single-sink tap net built into a 300 um tree)
+   * - cluster-c8
+     - global route (stopped)
+     - +11.8 (tree)
+     - 0
+     - +8.0 (tree)
+     - overflow, stopped
+     - --
+     - --
+     - ``clock_budget.rst`` (every clock net held to M6 and M7)
