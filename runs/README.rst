@@ -419,3 +419,21 @@ was not produced by that run.
      - --
      - --
      - ``clock_budget.rst`` (every clock net held to M6 and M7)
+   * - cluster-r5
+     - detailed route
+     - +9.3 (global route); -104.3 extracted
+     - 0; -505.7 extracted
+     - +5.8 (global route); -17.2 extracted
+     - 0
+     - 0
+     - 7,121 spine (41,496 cells)
+     - ``clock_budget.rst`` (rebuilt on slice-r9; wide M7 trunk rule on 12 nets)
+   * - cluster-e1
+     - routed repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock_budget.rst`` (30 clock buffers and 59 path cells to SLVT, 9 hold-path buffers to RVT)

@@ -240,3 +240,83 @@ are no longer given to the builder. The same group has a copy of its gate
 130 um to the south, made by the resizer in global placement, and that copy
 still sits on a long wire (809.8 ps against 750 for the next latest group at
 the tree stage).
+
+5. Cluster rebuilt on slice-r9 (cluster-r5)
+===========================================
+
+Global routing ended with no overflow, setup +9.3 ps and hold +5.8 ps on its
+estimates, and detailed routing with 0 violations after the last pass, the
+wide rule on the 12 trunk nets. From the extracted parasitics of the route
+stage, setup read -104.3 ps and hold -17.2 ps. The routed repair (cluster-e1)
+took 30 clock buffers and 59 path cells to SLVT and 9 buffers on hold paths
+to RVT. Its timing after the swaps read -2,822.6 ps of setup in the same
+session, after it had searched paths to single endpoints across the
+``core_clk`` and ``apb_pclk`` domains (STA-1010, no common period); this
+figure was not explained and the sign-off run below is the judge.
+
+The chains had their longest hop at 269 um in a dry run; the cluster's
+floorplan check passed all 9 items, the spine holds 5,065 hold buffers
+(7.26% of its cell area) and 16.23% SLVT cells.
+
+6. Flat timing (flat-4)
+=======================
+
+``make flat_timing`` on slice-e3 and cluster-e1 with their extracted
+parasitics, shift mode now timed behind the gates (0 of 91,799 sinks
+without a clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flat-3
+     - flat-4
+   * - func setup at SS
+     - -148.4 ps
+     - -33.4 ps (3 endpoints, ``wl_credit`` into ``credit_in``)
+   * - func hold at FF
+     - -37.5 ps
+     - -60.1 ps (53 endpoints)
+   * - shift setup at SS
+     - +17.6 ps
+     - +104.2 ps
+   * - shift hold at FF
+     - -42.1 ps
+     - -60.1 ps (52 endpoints)
+   * - slice clock pins at SS
+     - about 530 ps
+     - 397.4 to 441.3 ps (spread 43.9)
+   * - SRAM clock pins at SS
+     - up to 1,013.6 ps
+     - 645.6 to 726.4 ps
+   * - slice port registers at SS
+     - --
+     - 613.0 to 681.6 ps (24.0 within each slice)
+   * - all sinks at SS
+     - 263.9 ps skew, 1,013.6 ps insertion
+     - 558.2 to 860.9 ps: 302.7 ps skew, 860.9 ps insertion
+
+The latest sinks and the worst hold both belong to one collection capture
+group, ``gen_collect[6].u_capture``. The resizer made a copy of its clock
+gate during the timing-driven global placement and put it 530 um south of
+the original, and the copy's clock runs from the original's tap through a
+repeater beside the original and three wire buffers over that distance
+(248 ps of slew at SS, 300 ps after the other groups). Its scan input then
+misses hold by 60.1 ps at FF. Without that group the latest sink is an SRAM
+clock pin at 726.4 ps.
+
+The trunk did not reach the budget's 0.33 ps/um: the slice clock pins
+arrive 397 to 441 ps after ``core_clk`` against 290, and the north row is the
+earliest. The router chose the trunk's layers, the wide rule applies only to
+its M7 parts, and at FF the 150 um segments took about 25 ps of wire each.
+With the slice's own 201 to 297 ps and the spine groups, the flat insertion
+and skew stay over 600 and 100 ps. Two trees have missed the budget in flat
+timing (flat-3 and flat-4), and a third slice tree was tried at the tree
+stage only (slice-c4); the best flat figures are those of flat-4.
+
+7. Not checked
+==============
+
+The new supply grid was not placed and routed through, the third slice tree
+was not routed, the trunk's layers after routing were not read out net by
+net, and the resizer's gate copy was not traced to the step that made it.
