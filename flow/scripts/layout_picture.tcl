@@ -13,7 +13,8 @@ set area  [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) /
                 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 
 # About 480 pixels tall
-set resolution [expr {double([$die dy]) / $dbu / 480}]
+set height     [expr {[info exists ::env(PICTURE_HEIGHT)] ? $::env(PICTURE_HEIGHT) : 480}]
+set resolution [expr {double([$die dy]) / $dbu / $height}]
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
