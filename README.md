@@ -63,14 +63,15 @@ figure and the run that produced it (runs are described in `runs/`).
 | Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s5, cluster-s4 |
 | Setup and hold at the cluster, sign-off | >= 0 | -73.5 ps (SS, a scan hop timed in func mode), -28.0 ps (FF, scan hops) | cluster-s4 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s7 |
-| Setup and hold, flat | >= 0 | func: -148.4 ps setup (SS), -37.5 ps hold (FF); shift: +17.6, -42.1 ps | flat-3, `make flat_timing` |
-| Skew, flat | <= 100 ps | 263.9 ps over all registers and SRAM clock pins (SS) | flat-3 |
-| Insertion delay, flat | <= 600 ps | 1,013.6 ps at a slice SRAM clock pin (SS) | flat-3 |
+| Setup and hold, flat | >= 0 | func: -33.4 ps setup (SS), -60.1 ps hold (FF); shift: +104.2, -60.1 ps | flat-4, `make flat_timing` |
+| Skew, flat | <= 100 ps | 302.7 ps over all registers and SRAM clock pins (SS) | flat-4 |
+| Insertion delay, flat | <= 600 ps | 860.9 ps in one collection capture group, 726.4 ps at the latest SRAM clock pin (SS) | flat-4 |
+| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 397.4 to 441.3 ps | flat-4 |
 | Clock-pin slew at TT, slice | <= 60 ps | passed | slice-s7 |
 | Clock-pin slew at TT, cluster | <= 60 ps | 189.6 ps on 10 pins of one capture group | cluster-s4 |
 | Port-register skew, cluster | <= 45.5 ps | 52.6 ps (21 of 1,598 port registers, SS) | cluster-s4 |
-| Hold-fix buffers | <= 10% of cell area | slice 3.00%, spine 8.19% | slice-r9, cluster-r4, `scripts/cell_shares.tcl` |
-| SLVT share | <= 28% of cells | slice 21.53%, spine 15.94% | slice-r9, cluster-r4, `scripts/cell_shares.tcl` |
+| Hold-fix buffers | <= 10% of cell area | slice 3.00%, spine 7.26% | slice-r9, cluster-r5, `scripts/cell_shares.tcl` |
+| SLVT share | <= 28% of cells | slice 21.53%, spine 16.23% | slice-r9, cluster-r5, `scripts/cell_shares.tcl` |
 | Idle standard-cell power | <= 15% of full load | 3.69% on slice 0 (TT, extracted) | slice-r7, `make idle_power` |
 | Slice power, workload | | 82.2 mW at TT (SRAMs estimated) | slice-s7 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.303%; top 4.91% VDD, 4.41% VSS fed at the bumps | slice-s5, cluster-s4 |
@@ -128,10 +129,13 @@ synthesis.
   cluster-s4's routed database was not adopted: global placement on it
   diverged, and without the routability mode its global routing overflowed
   (cluster-p5, cluster-g1).
-- Flat (flat-3), func setup misses by 148.4 ps and hold by 37.5 ps, shift hold
-  by 42.1 ps; skew is 263.9 ps and insertion 1,013.6 ps against 100 and 600.
-  flat-2, on the cluster whose tree followed the slice's early abstract, read
-  -109.7 ps, -19.3 ps, 170.1 ps and 1,005.6 ps.
+- Flat (flat-4), func setup misses by 33.4 ps (from -148.4 in flat-3) and
+  hold by 60.1 ps in both modes; skew is 302.7 ps and insertion 860.9 ps
+  against 100 and 600 (flat-3: 263.9 and 1,013.6). One collection capture
+  group sets the latest sinks and the worst hold: a copy of its clock gate,
+  made by the resizer in global placement, hangs 530 um from its tap. The
+  trunk brings `core_clk` to the slice pins in 397 to 441 ps against the
+  budget's 290 (`runs/clock_budget.rst`).
 - LANES stays at 8, because the cluster rate of 8 * LANES weights per cycle must
   reach 64. The slice is about 2.3 times the first estimate of 26,000 cells,
   mostly delay lines of the two transforms and pipeline registers, and the
