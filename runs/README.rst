@@ -437,3 +437,21 @@ was not produced by that run.
      - --
      - --
      - ``clock_budget.rst`` (30 clock buffers and 59 path cells to SLVT, 9 hold-path buffers to RVT)
+   * - cluster-s5
+     - sign-off (whole run)
+     - -9.0
+     - -12.4
+     - -60.1 (FF)
+     - --
+     - 0 judged
+     - 250,701 die
+     - ``clock_budget.rst`` (FAIL on levels and record; slack, clocks, electrical, ir open)
+   * - flat-4
+     - flat timing
+     - -33.4
+     - -40.9
+     - -60.1 (FF)
+     - --
+     - --
+     - --
+     - ``clock_budget.rst`` (skew 302.7 ps, insertion 860.9 ps)

@@ -320,3 +320,25 @@ stage only (slice-c4); the best flat figures are those of flat-4.
 The new supply grid was not placed and routed through, the third slice tree
 was not routed, the trunk's layers after routing were not read out net by
 net, and the resizer's gate copy was not traced to the step that made it.
+
+8. Cluster sign-off (cluster-s5)
+================================
+
+The whole sign-off run of cluster-e1 on slice-e3:
+
+::
+
+   SIGNOFF FAIL wdec_cluster (not signed off): 24 passed; failed: levels,
+   record; open: ir, slack, clocks, electrical
+
+Against cluster-s4, setup went from -73.5 to -9.0 ps (3 endpoints, the input
+``wl_credit`` into ``credit_in``), the clock-pin slew now passes, and slew
+went from 407 ps on 10 pins to 352.6 ps on 3. Hold at FF went from -28.0 to
+-60.1 ps, all on scan hops into the capture group ``gen_collect[6]`` whose
+gate copy hangs 530 um from its tap. The port registers now spread by
+84.4 ps against 45.5 (266 of 1,598, the link registers of segment 0 the
+latest), and the static drop on the unchanged grid reads 5.09% on VDD and
+4.58% on VSS. Levels failed only because its pending row named the slice,
+which now passes, and record because the hold and power figures moved; the
+row is removed and the figures are renewed with ``--only slack,power
+--record``.

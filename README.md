@@ -22,12 +22,14 @@ west edge, which faces the spine.
 **Status: not signed off.** Both levels are at full size. The slice is
 signed off: its whole sign-off run slice-s7 ended SIGNOFF PASS on the slice
 routed from commit 54f9d89 (slice-r9), whose unit clock gates take the slice
-enable combined with their own and are copied by region. The cluster has
-not passed: its layout of record is still cluster-r4, built on an earlier
-slice, whose whole sign-off run (cluster-s4) ends SIGNOFF OPEN with setup,
-hold, clocks, slew, static IR drop and levels on the pending list. The
-cluster is being rebuilt on slice-r9 with a new tree (cluster-r5). Every
-open item stands in `signoff/pending` with its figure.
+enable combined with their own and are copied by region. The cluster was
+rebuilt on it (cluster-r5, routed with 0 violations, then repaired by
+flavour swaps in cluster-e1). Its whole sign-off run cluster-s5 passes 24
+checks, routing, DRC, LVS and the clock-pin slew among them, and leaves
+setup (-9.0 ps), hold (-60.1 ps at FF), port-register skew, slew on 3 pins
+and the static drop open on the pending list; it failed on the record of
+figures, which is renewed. Every open item stands in `signoff/pending` with
+its figure.
 
 **RTL freeze** is declared at commit 4081152 ("Keep every slice register's RTL
 name through synthesis; freeze the outline"). The slice outline frozen with it
@@ -60,21 +62,22 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup at SS, cluster placed | >= -45 ps | +2.2 ps after repair (-134.6 before) | cluster-p4 |
 | Setup and hold, cluster after global-route repair | >= 0 | +16.2 ps, +12.0 ps | cluster-r4 |
 | Global routing overflow | 0 | slice 0, cluster 0 | slice-r9, cluster-r5 |
-| Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s5, cluster-s4 |
-| Setup and hold at the cluster, sign-off | >= 0 | -73.5 ps (SS, a scan hop timed in func mode), -28.0 ps (FF, scan hops) | cluster-s4 |
+| Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s7, cluster-s5 |
+| Setup and hold at the cluster, sign-off | >= 0 | -9.0 ps (SS, wl_credit into credit_in), -60.1 ps (FF, scan hops into one capture group) | cluster-s5 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s7 |
 | Setup and hold, flat | >= 0 | func: -33.4 ps setup (SS), -60.1 ps hold (FF); shift: +104.2, -60.1 ps | flat-4, `make flat_timing` |
 | Skew, flat | <= 100 ps | 302.7 ps over all registers and SRAM clock pins (SS) | flat-4 |
 | Insertion delay, flat | <= 600 ps | 860.9 ps in one collection capture group, 726.4 ps at the latest SRAM clock pin (SS) | flat-4 |
 | Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 397.4 to 441.3 ps | flat-4 |
 | Clock-pin slew at TT, slice | <= 60 ps | passed | slice-s7 |
-| Clock-pin slew at TT, cluster | <= 60 ps | 189.6 ps on 10 pins of one capture group | cluster-s4 |
-| Port-register skew, cluster | <= 45.5 ps | 52.6 ps (21 of 1,598 port registers, SS) | cluster-s4 |
+| Clock-pin slew at TT, cluster | <= 60 ps | passed | cluster-s5 |
+| Port-register skew, cluster | <= 45.5 ps | 84.4 ps (266 of 1,598 port registers, SS) | cluster-s5 |
+| Slew, cluster | <= 320 ps | 352.6 ps on 3 pins (SS) | cluster-s5 |
 | Hold-fix buffers | <= 10% of cell area | slice 3.00%, spine 7.26% | slice-r9, cluster-r5, `scripts/cell_shares.tcl` |
 | SLVT share | <= 28% of cells | slice 21.53%, spine 16.23% | slice-r9, cluster-r5, `scripts/cell_shares.tcl` |
 | Idle standard-cell power | <= 15% of full load | 3.69% on slice 0 (TT, extracted) | slice-r7, `make idle_power` |
 | Slice power, workload | | 82.2 mW at TT (SRAMs estimated) | slice-s7 |
-| Static IR drop | 0.5% slice, 2.0% top | slice 0.303%; top 4.91% VDD, 4.41% VSS fed at the bumps | slice-s5, cluster-s4 |
+| Static IR drop | 0.5% slice, 2.0% top | slice 0.366%; top 5.09% VDD, 4.58% VSS fed at the bumps | slice-s7, cluster-s5 |
 | Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r3 (not rerun on cluster-r4), `make scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | cluster 29 of 30 and 18 of 20; slice 28 of 30 and 18 of 20 | signoff mutants (cluster function checks, slice-s5) |
 | Line and branch coverage | 90% | cluster 99.9% lines, 99.5% branches; slice 100%, 100% | signoff coverage |
@@ -111,14 +114,11 @@ synthesis.
 
 ## Open items
 
-- The cluster misses setup by 73.5 ps on one scan hop timed in func mode and
-  hold by 28.0 ps on scan hops at the fast corner (cluster-s4). The chain
-  order, wire estimates and tree that caused them are changed, and a routed
-  repair stage by flavour swaps now follows routing (cluster-r5).
-- The cluster's static drop is 4.91% (VDD) against 2.0%, down from 9.88%, with
-  M8 every 5.4 um per rail and nine-strap M9 bundles under the bumps.
-- The cluster's port registers spread by 52.6 ps against 45.5, and one
-  capture group's leaf has a clock-pin slew of 190 ps.
+- The cluster (cluster-s5) misses setup by 9.0 ps on an input path
+  (`wl_credit`) and hold by 60.1 ps at FF on scan hops into one collection
+  capture group, whose clock gate copy hangs 530 um from its tap; the port
+  registers spread by 84.4 ps against 45.5, 3 pins reach 352.6 ps of slew,
+  and the static drop is 5.09% (VDD) against 2.0.
 - The slice's clock (slice-r9) reaches its registers and SRAMs 201.2 to
   296.7 ps after its pin at SS, against the budget's 290 ps and a spread of
   45 ps: four SRAMs hang on leaf nets split far from their pins, and the
