@@ -11,11 +11,11 @@ wdec_cluster,core_area_um2,248520
 wdec_cluster,die_area_um2,250701
 wdec_cluster,excepted_endpoints,316
 wdec_cluster,exceptions,7
-wdec_cluster,hold_slack_ns,-0.028029
+wdec_cluster,hold_slack_ns,-0.060053
 wdec_cluster,max_delays_ns,0.909
 wdec_cluster,period_ns,0.909
-wdec_cluster,power_mw,666.594
-wdec_cluster,setup_slack_ns,-0.073486
+wdec_cluster,power_mw,691.916
+wdec_cluster,setup_slack_ns,-0.009041
 wdec_cluster,synth_cells,26634
 wdec_cluster,timed_endpoints,49112
 wdec_cluster,wire_length_um,1.01092e+06
