@@ -36,19 +36,22 @@ report_check_types -max_slew -max_capacitance -violators
 # ----------------------------------------------------------------------------
 # Hold by flavour
 # ----------------------------------------------------------------------------
-# Buffers on a path short of hold take RVT while the setup slack at their
-# output stays above the guard. Path ends are collected before any property
+# Buffers on the 300 worst paths short of hold take RVT while the setup
+# slack at their output stays above the guard. Path ends are collected before any property
 # is read, since reading a pin's slack frees the paths found.
 proc slower_hold_paths {margin_ps setup_guard_ps} {
     set block [ord::get_db_block]
     set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max $margin_ps \
-                      -group_path_count 2000 -endpoint_path_count 1] {
+                      -group_path_count 300 -endpoint_path_count 1 -sort_by_slack] {
         lappend ends [get_full_name [get_property $path endpoint]]
     }
     set cells {}
     foreach end $ends {
-        set path [find_timing_paths -path_delay min -to [get_pins $end]]
+        # output ports end paths too, and are not pins
+        set pin [get_pins -quiet $end]
+        if {$pin eq ""} { continue }
+        set path [find_timing_paths -path_delay min -to $pin]
         foreach point [get_property $path points] {
             set inst_name [get_full_name [get_cells -of_objects [get_property $point pin]]]
             if {$inst_name ni $cells} { lappend cells $inst_name }
