@@ -10,13 +10,14 @@ Usage: bump_sources.py BUMPS STRAPS TOML
 BUMPS holds one line per bump (net, x and y in um), as the cluster's power
 grid stage writes it, and STRAPS one line per M9 strap (net and x of its
 centre). A 16 um bump feeds every strap of its net whose centre lies under
-it, at three points 6 um apart along the strap.
+it, at ten points 1.6 um apart along the strap, so that the feed covers the
+bump's footprint.
 """
 
 import sys
 
 HALF_BUMP = 8.0
-ALONG = (-6.0, 0.0, 6.0)
+ALONG = tuple(-7.2 + 1.6 * step for step in range(10))
 
 
 def main():

@@ -135,6 +135,21 @@ set near_cell    BUFx8_ASAP7_75t_SL
 set ladder_steps 32
 set first_rung   10
 
+# The south strip holds the weight link's segment registers and the stream
+# input, 120 um below the first slice row. Hung on that row's ladder, the
+# strip's groups could start no earlier than the row leaf, and segment 0
+# arrived 65 ps after its target at the slow corner even from the first
+# rung (cluster-s5: port-register skew 84.4 ps against 45.5). The strip has
+# a ladder of its own, started from the root buffer beside it, so that its
+# groups can be set as early as they need.
+set core_box  [$block getCoreArea]
+set strip_top [tcl::mathfunc::min {*}[lmap pin $slice_pins {
+    expr {double([[[$pin getInst] getBBox] yMin]) / $dbu}}]]
+set strip_y   [expr {(double([$core_box yMin]) / $dbu + $strip_top) / 2}]
+dict set row_nets $strip_y [[[$block findInst slice_clk_root] findITerm Y] getNet]
+lappend rows $strip_y
+set rows [lsort -real $rows]
+
 set rungs {}
 foreach row $rows {
     set net [dict get $row_nets $row]
@@ -240,6 +255,84 @@ clock_tree_synthesis \
 # (cluster-c6), as in the slice.
 source [file join [file dirname [info script]] clock_leaves.tcl]
 split_long_leaves 45.0
+
+# ----------------------------------------------------------------------------
+# Gate copies
+# ----------------------------------------------------------------------------
+# The builder comes back with a copy of a clock gate whose registers lie far
+# apart: two registers of the collection's capture group 6 are placed in the
+# south strip, 530 um from the rest, and the copy beside them (clone_1_...)
+# hung on the original's tap net. Its clock then ran 530 um through three
+# wire buffers, arrived 300 ps after the group's, and 52 scan hops into the
+# group missed hold by 60 ps at FF (cluster-s5). Each copy becomes a group of
+# its own, with a tap on its nearest row's ladder and a repeater beside it,
+# and the rung choice below balances it like the others.
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![string match clone* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    set old_net [$clock getNet]
+    if {$old_net eq "NULL" || ![string match spine_clk_tap_* [$old_net getName]]} {
+        puts "cts: warning: gate copy [$inst getName] is clocked from [expr {$old_net eq "NULL" ? "nothing" : [$old_net getName]}]"
+    }
+    $clock disconnect
+    lassign [$inst getLocation] x y
+    set gate_x [expr {double($x) / $dbu}]
+    set gate_y [expr {double($y) / $dbu}]
+    set row [nearest_row $gate_y]
+    set name "spine_clk_tap_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set tap_x [expr {$tree_x + 4}]
+    set net [place_buffer $tap_cell $name $tap_x $row [lindex [dict get $rungs $row] $first_rung]]
+    if {abs($gate_x - $tap_x) + abs($gate_y - $row) > 60.0} {
+        set net [place_buffer $near_cell ${name}_near \
+            [expr {$gate_x + 0.15 * ($tap_x - $gate_x)}] [expr {$gate_y + 0.15 * ($row - $gate_y)}] $net]
+    }
+    $clock connect $net
+    dict set groups $name [list $row [list $clock]]
+    incr copies
+    puts [format "cts: gate copy %s at (%.1f, %.1f) um gets tap %s on row %.1f" \
+        [$inst getName] $gate_x $gate_y $name $row]
+}
+puts "cts: $copies gate copies made groups of their own"
+
+# The builder also moves each gate towards its registers: the gate of link
+# segment 0 went 53 um west, while its repeater stayed beside the old place,
+# so 90 um of wire ran from the repeater to the gate, and the segment's
+# registers arrived 50 ps after the other segments' (cluster-s5, port skew
+# 84.4 ps against 45.5). Each gate's repeater now moves beside the gate's
+# new place, and a gate that has moved more than 60 um from its tap gets one.
+set near_moved 0
+set near_added 0
+dict for {name group} $groups {
+    lassign $group row sinks
+    if {[llength $sinks] != 1} continue
+    set gate [[lindex $sinks 0] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    lassign [$gate getLocation] x y
+    set gate_x [expr {double($x) / $dbu}]
+    set gate_y [expr {double($y) / $dbu}]
+    set tap_x [expr {$tree_x + 4}]
+    set near_x [expr {$gate_x + 0.15 * ($tap_x - $gate_x)}]
+    set near_y [expr {$gate_y + 0.15 * ($row - $gate_y)}]
+    set near [$block findInst ${name}_near]
+    if {$near ne "NULL"} {
+        set master [$near getMaster]
+        $near setPlacementStatus PLACED
+        $near setLocation [expr {round($near_x * $dbu - [$master getWidth] / 2)}] \
+            [expr {round($near_y * $dbu - [$master getHeight] / 2)}]
+        incr near_moved
+    } elseif {abs($gate_x - $tap_x) + abs($gate_y - $row) > 60.0} {
+        set clock [lindex $sinks 0]
+        set tap_net [$clock getNet]
+        $clock disconnect
+        $clock connect [place_buffer $near_cell ${name}_near $near_x $near_y $tap_net]
+        incr near_added
+    }
+}
+puts "cts: $near_moved gate repeaters moved beside their gates, $near_added added"
+foreach buffer $tree_buffers { $buffer setPlacementStatus PLACED }
+detailed_placement
+foreach buffer $tree_buffers { $buffer setPlacementStatus FIRM }
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

@@ -37,7 +37,11 @@ report_tns
 # Margins from the routed cluster-r1, whose extracted slews reached 460 ps on
 # the collection stages' long nets (limit 320), and whose hold at the fast
 # corner fell to -34 ps where global routing had left it just met.
-repair_design -slew_margin 35 -cap_margin 20
+# Nets made after the repair stage get its wire length bound too: the scan
+# enable of the gate copy in the south strip ran 580 um and its extracted
+# slew reached 328.9 ps against 320, and a wire buffer's input 352.6 ps
+# (cluster-s5).
+repair_design -slew_margin 35 -cap_margin 20 -max_wire_length 150
 repair_timing -setup -setup_margin 5 -skip_gate_cloning
 repair_timing -hold -hold_margin 12
 detailed_placement
