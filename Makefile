@@ -12,7 +12,7 @@ SLICE_RTL      := $(shell $(PYTHON) scripts/design_files.py designs/wdec_slice.j
 CLUSTER_RTL    := $(shell $(PYTHON) scripts/design_files.py design.json)
 SIM_MODELS     := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.v
 
-.PHONY: all model model-test lint bench ci signoff clean
+.PHONY: all model model-test lint bench tail_check_selftest ci signoff clean
 
 all: ci
 
@@ -33,6 +33,11 @@ lint:
 
 bench:
 	scripts/run_bench.sh build/bench
+
+# The bitstream buffer's tail reads are moved on purpose, and every bench
+# run that fails must stop on the tail-read check.
+tail_check_selftest:
+	scripts/tail_check_selftest.sh build/tail_check_selftest
 
 # ----------------------------------------------------------------------------
 # Implementation flow

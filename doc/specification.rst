@@ -281,9 +281,16 @@ next cycle, and the buffer is emptied only when the lanes take word 1 at step
 steps before set 1 needs its seeds at step 256. The scheduler would give the
 cycle to the streaming read if both were due. A k-induction proof of the
 bitstream buffer alone, with the SRAM data left free, showed that both are
-never due in one cycle. That proof was run outside the repository, and the
-assertion that would check the same in every bench run is not yet in the
-RTL.
+never due in one cycle. That proof was run outside the repository. In
+simulation the project's bench run (``make bench``) binds the checker
+``wdec_bitbuf_checks`` into every ``wdec_bitbuf`` instance, and the run fails
+if a tail read is due in a cycle with a streaming read. A tail read counts as
+due from the cycle after its block starts until both seed words are read,
+whether or not the scheduler issues it. Sign-off's bench must not reach inside
+the design, so neither it nor the coverage, mutant and gate-level runs built on
+it carry the check. All 12 bench runs pass with the check, and a copy of the
+buffer whose tail reads wait for step 4 stops every run on it (``make
+tail_check_selftest``).
 
 3.4 Lanes and first-code latency
 --------------------------------

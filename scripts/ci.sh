@@ -43,6 +43,12 @@ step model     python3 model/wdec_model.py --check
 step xcheck    scripts/xcheck.sh
 
 # ----------------------------------------------------------------------------
+# Bench with the bitstream buffer's tail-read check, and its self-test
+# ----------------------------------------------------------------------------
+step bench                scripts/run_bench.sh $out/bench
+step tail_check_selftest  scripts/tail_check_selftest.sh $out/tail_check_selftest
+
+# ----------------------------------------------------------------------------
 # Slice flow through global placement, and the floorplan check
 # ----------------------------------------------------------------------------
 step slice_place  make slice_place FLOW_THREADS=8

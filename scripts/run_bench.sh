@@ -9,9 +9,13 @@ mkdir -p "$out/logs"
 
 rtl=$(python3 scripts/design_files.py design.json files)
 bench=$(python3 scripts/design_files.py design.json bench)
+
+# The read-slot check is bound inside every slice, which the bench that
+# sign-off runs must not do, so it is listed here and not in design.json.
+checks=tb/wdec_bitbuf_checks.sv
 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module wdec_cluster_tb -Mdir "$out/obj" -o wdec_cluster_tb \
-  tb/models/*.sv tb/models/*.v $rtl $bench > "$out/build.log" 2>&1
+  tb/models/*.sv tb/models/*.v $rtl $bench $checks > "$out/build.log" 2>&1
 
 # ----------------------------------------------------------------------------
 # Runs

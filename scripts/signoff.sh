@@ -55,6 +55,7 @@ step slice_cells    env ODB=build/wdec_slice/final.odb openroad -no_init -exit s
 step cluster_cells  env ODB=build/wdec_cluster/final.odb openroad -no_init -exit scripts/cell_shares.tcl
 step scan_shift     make scan_shift
 step xcheck         scripts/xcheck.sh
+step bench          scripts/run_bench.sh $out/bench
 
 # ----------------------------------------------------------------------------
 # Flat timing and clock targets

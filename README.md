@@ -94,7 +94,7 @@ content of their inputs changes.
 |---|---|
 | `make model` | writes the test cases under `tests/cases` from the reference model |
 | `make model-test` | the model's own tests |
-| `make bench` | builds the testbench with Verilator and runs its 12 entries |
+| `make bench`, `tail_check_selftest` | builds the testbench with Verilator, with the tail-read check bound into every slice, and runs its 12 entries; and the check's negative test |
 | `make slice_place`, `slice_final`, `slice_views`, `slice_gds` | the slice flow by stage |
 | `make cluster_place` and the other `cluster_` targets | the cluster flow by stage |
 | `make slice_scan_shift`, `cluster_scan_shift`, `scan_shift_selftest` | the scan shift simulation on a final layout, and its negative test |
@@ -107,7 +107,8 @@ content of their inputs changes.
 
 The test command is `bash .ci/run`, which calls `make ci`: the function checks
 of `signoff` (lock, design, bench, coverage, mutants), the four-state reset
-simulation, the slice flow through global placement with the floorplan check,
+simulation, the project's bench run with the tail-read check and its
+self-test, the slice flow through global placement with the floorplan check,
 `signoff --early` on the placed slice and on the synthesized cluster, the scan
 shift simulation on the placed slice with its self-test, and the cluster
 synthesis.
@@ -144,7 +145,8 @@ synthesis.
   cycles after a block start, in which the stream always waits, so a tail read
   cannot meet a streaming read and the priority of streaming reads is never
   used (specification, section 3.3; shown by a k-induction proof run outside
-  the repository, with no assertion in the RTL yet); the egress `out_data` mutant and the spurious release after reset
+  the repository, and checked in every `make bench` run by a testbench check
+  bound into each slice, which sign-off's bench cannot carry); the egress `out_data` mutant and the spurious release after reset
   cannot be seen at the cluster ports; the BLOCKS counter's top bit is not
   reached by a short test; the idle power figure covers slice 0 only, from a
   zero-delay simulation. Mutant survivors that no port-level test
