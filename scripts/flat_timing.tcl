@@ -198,6 +198,42 @@ dict for {group values} $groups {
 close $out
 
 # ----------------------------------------------------------------------------
+# Collection stages
+# ----------------------------------------------------------------------------
+# Worst slack into each register stage of the 1,024-bit collection, by the
+# slice that feeds it: capture, middle and south stages, then the link
+# register that drives wl_data.
+set stages {capture {gen_collect\[(\d)\]\.u_capture/out_}
+            middle  {gen_collect\[(\d)\]\.u_middle/out_}
+            south   {gen_collect\[(\d)\]\.u_south/out_}
+            link    {u_link_control/gen_segment\[(\d)\]\.data}}
+set stage_slack {}
+foreach cell [get_cells -hierarchical *] {
+    set name [get_full_name $cell]
+    foreach {stage pattern} $stages {
+        if {![regexp "u_spine/$pattern" [string map {\\ {}} $name] -> slice]} continue
+        set pin [get_pins -quiet $name/D]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_$check]
+        if {![string is double -strict $slack]} continue
+        set key "$stage $slice"
+        if {![dict exists $stage_slack $key]} { dict set stage_slack $key [list 0 1e9] }
+        lassign [dict get $stage_slack $key] count low
+        dict set stage_slack $key [list [incr count] [expr {min($low, $slack)}]]
+    }
+}
+if {[dict size $stage_slack] != 32} { fail "[dict size $stage_slack] of 32 collection stage groups found" }
+set out [open $report_dir/collection_${mode}_$corner.txt w]
+puts $out [format "%-8s %5s %10s %14s" stage slice registers worst_${check}_ps]
+foreach {stage pattern} $stages {
+    for {set slice 0} {$slice < 8} {incr slice} {
+        lassign [dict get $stage_slack "$stage $slice"] count low
+        puts $out [format "%-8s %5d %10d %14.1f" $stage $slice $count $low]
+    }
+}
+close $out
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 set summary [open $report_dir/summary_${mode}_$corner.txt w]
