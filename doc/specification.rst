@@ -812,6 +812,28 @@ slice's supply pins. The cluster routes signals up to M7 and drops M6 straps
 onto the slice and spine M5 straps, under an M8 and M9 mesh that carries power
 only.
 
+Each slice's current enters at its M5 supply pins, and the drop analysis takes
+it at the middle row of the slice. The M6 and M8 pitches therefore divide the
+207.36 um between slice rows, so that a VDD and a VSS strap of each layer pass
+beside the middle row of every slice. The cluster's straps are listed below,
+with the pitch at which each net repeats.
+
+======  ============================  ===========  ============================
+Layer   Width (um)                    Pitch (um)   Placement
+======  ============================  ===========  ============================
+M6      0.576, two more pairs at      4.32         one pair at every slice's
+        each middle row                            middle row
+M7      0.544                         2.16         over the slices
+M7      0.544                         5.4          over the spine and strips
+M8      2.0                           5.76         one pair at every slice's
+                                                   middle row
+M9      1.76, five under each bump    50 a column  under the bump columns
+======  ============================  ===========  ============================
+
+M7 is half supply over the slices, where the cluster's own signals use under
+1% of its tracks. Over the spine and the strips it keeps a fifth of the layer
+for routing.
+
 8.2 Bumps
 ---------
 
@@ -832,7 +854,8 @@ for i = 0 to n_x - 1 and j = 0 to n_y - 1, rounded to the 0.08 um M9 track
 grid. The constant 45 keeps every bump centre at least 10 um inside the die.
 On the first outline of 230 x 640 um this gives n_x = 4, n_y = 12,
 x_0 = 27.5 um and y_0 = 32.5 um, so 48 bumps on each rail. Each M9 strap of a
-rail runs under a column of its bumps and each M8 strap under a row.
+rail runs under a column of its bumps. The drop analysis feeds each bump at
+ten points along each M9 strap beneath it, over the bump's 16 um footprint.
 
 8.3 IR drop and SRAM power
 --------------------------

@@ -154,6 +154,12 @@ $(CLUSTER_DIR)/reports/ir.txt: $(CLUSTER_DIR)/ir.stamp $(CLUSTER_DIR)/detail.odb
 	$(CLUSTER_ENV_PLACE) $(OPENROAD_RUN) scripts/ir_early.tcl > $(CLUSTER_DIR)/logs/ir.log 2>&1 \
 	    || { tail -20 $(CLUSTER_DIR)/logs/ir.log; exit 1; }
 
+# Fed at one bump a rail, the same grid must fail the early check.
+.PHONY: cluster_ir_selftest
+cluster_ir_selftest: $(CLUSTER_DIR)/detail.odb
+	$(CLUSTER_ENV_PLACE) IR_SELFTEST=1 $(OPENROAD_RUN) scripts/ir_early.tcl > $(CLUSTER_DIR)/logs/ir_selftest.log 2>&1 \
+	    || { tail -20 $(CLUSTER_DIR)/logs/ir_selftest.log; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
