@@ -455,3 +455,30 @@ was not produced by that run.
      - --
      - --
      - ``clock_budget.rst`` (skew 302.7 ps, insertion 860.9 ps)
+   * - slice-s8
+     - sign-off (whole run, signoff 1.6d)
+     - +33.6
+     - 0
+     - +0.25 (FF)
+     - --
+     - 0 judged
+     - 25,368 die, 9,156 cells (um2)
+     - ``cluster_sixth_pass.rst`` (SIGNOFF PASS, 29 checks)
+   * - ir-swap-1
+     - sign-off ``ir`` only (scratch)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cluster_sixth_pass.rst`` (cluster-r5's routed database with the new grid: 1.92% VDD, 1.97% VSS)
+   * - cluster-c9
+     - clock tree (scratch, three probes)
+     - +10.9 (tree)
+     - 0
+     - +8.6 (tree)
+     - --
+     - --
+     - --
+     - ``cluster_sixth_pass.rst`` (gate copies as groups, repeaters beside moved gates, south strip ladder)

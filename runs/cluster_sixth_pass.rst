@@ -94,3 +94,19 @@ Estimated arrivals at the slow corner on cluster-r5's placed database:
      - --
      - 665.5 to 743.8 ps
      - 660.2 to 705.0 ps, mean 672.6
+
+3. Slice sign-off again (slice-s8)
+==================================
+
+The slice was not changed. Its whole sign-off run under the sign-off command
+of this pass (1.6d) passes as slice-s7 did, with the same figures:
+
+::
+
+   SIGNOFF PASS wdec_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+   setup/func/SS   0.033578 ns, scan_in[0] to u_egress/fifo_data[3][39]/SI
+   hold/func/FF    0.000246 ns, u_transpose/read_count[5] to u_transpose/g_sram[...]
+   drop/VSS        0.36614 % (at most 0.5)
+   total           82.16 mW on the run test=workload, mode func, corner TT
