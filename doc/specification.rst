@@ -513,6 +513,26 @@ depth, with their extra registers placed near the link register. The
 collection bus has 8 * 130 = 1,040 bits. It runs on M7 over the slice columns
 as well as in the spine, since the slices route only up to M5.
 
+The routed cluster (flat timing of run flat-5, both levels with their
+extracted parasitics) holds 130 registers in each of the capture, middle and
+south stages of every slice and 128 in its link segment, so the slice output
+register still reaches the port in four cycles for every slice. The worst
+slack into each stage over the eight slices is
+listed below (``runs/collection_stages.txt`` gives each slice).
+
+========  ====================  ====================
+Stage     Setup at SS (ps)      Hold at FF (ps)
+========  ====================  ====================
+capture   +12.9 (slice 6)       +29.1 (slice 2)
+middle    +21.5 (slice 6)       +5.8 (slice 0)
+south     +84.6 (slice 7)       +15.5 (slice 6)
+link      +546.5 (slice 1)      +5.2 (slice 2)
+========  ====================  ====================
+
+The capture and middle stages of the northern rows (slices 6 and 7) take
+the longest hops and set the setup margin. Every stage meets setup and hold
+at both corners.
+
 4.3 Link control and credits
 ----------------------------
 
