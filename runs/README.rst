@@ -482,3 +482,48 @@ was not produced by that run.
      - --
      - --
      - ``cluster_sixth_pass.rst`` (gate copies as groups, repeaters beside moved gates, south strip ladder)
+   * - cluster-r6
+     - detailed route
+     - +4.3 (global route); -54.8 extracted
+     - 0
+     - +8.6 (global route); -26.6 extracted
+     - 0
+     - 0
+     - 7,265 spine (42,721 cells)
+     - ``cluster_sixth_pass.rst`` (grid over the slice rows, gate copies and strip ladder in the tree)
+   * - cluster-e2
+     - routed repair
+     - +5.8
+     - 0
+     - -25.5
+     - --
+     - --
+     - --
+     - ``cluster_sixth_pass.rst`` (32 clock buffers and 68 path cells to SLVT, 12 hold-path buffers to RVT)
+   * - cluster-e3
+     - routed repair (scratch, not kept)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cluster_sixth_pass.rst`` (port groups by flavour: FF spread 71.3 to 64.0 ps, SS 42.1 to 43.0 ps)
+   * - cluster-s6
+     - sign-off (whole run)
+     - +5.8
+     - 0
+     - -32.8 (FF)
+     - --
+     - 0 judged
+     - 250,701 die
+     - ``cluster_sixth_pass.rst`` (25 pass; FAIL on stale ir and electrical rows and record; slack, clocks open)
+   * - flat-5
+     - flat timing
+     - +5.8
+     - 0
+     - -35.2 (FF)
+     - --
+     - --
+     - --
+     - ``cluster_sixth_pass.rst`` (skew 126.7 ps, insertion 740.5 ps)

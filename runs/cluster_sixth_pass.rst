@@ -110,3 +110,181 @@ of this pass (1.6d) passes as slice-s7 did, with the same figures:
    hold/func/FF    0.000246 ns, u_transpose/read_count[5] to u_transpose/g_sram[...]
    drop/VSS        0.36614 % (at most 0.5)
    total           82.16 mW on the run test=workload, mode func, corner TT
+
+4. Cluster run cluster-r6
+=========================
+
+The whole cluster flow from the supply grid onwards, on slice-e3, with the
+changes above, 6 threads. Global placement converged at the same settings
+as before. The tree stage made the same gate copy, which now took its own
+tap on the south strip's ladder, moved 29 gate repeaters and added 8. Its
+estimated arrivals at SS:
+
+::
+
+   spine flops (11279)              625.8     724.4      98.6
+   slice clock pins (8)             454.3     458.4       4.1
+   flat estimate, spine and slice   625.1     725.9     100.8
+
+Global routing ended
+with no overflow (1,071,886 um of wire), at +4.3 ps of setup and +8.6 ps of
+hold on its estimates after repair. Detailed routing took 54 minutes (peak
+24.1 GB) and ended with 0 violations. From the extracted parasitics the
+routed repair (the eco stage) read -54.8 ps of setup and -26.6 ps of hold
+before its swaps and +5.8 ps and -25.5 ps after them: 32 clock buffers and
+68 path cells to SLVT, 12 hold-path buffers to RVT. At global routing the
+spine held 5,560 hold buffers (7.81% of its cell area) and 15.63% SLVT
+cells (``scripts/cell_shares.tcl``).
+
+The early drop check on the placed cluster (``make cluster_ir``) read
+1.82% on VDD and 1.86% on VSS, and its self-test (``make
+cluster_ir_selftest``, each rail fed at one bump) read 301% and failed, as
+it must.
+
+5. Cluster sign-off (cluster-s6)
+================================
+
+The whole sign-off run of cluster-r6 after its routed repair (cluster-e2),
+on slice-e3:
+
+::
+
+   SIGNOFF FAIL wdec_cluster (not signed off): 25 passed; failed: ir,
+   electrical, record; open: slack, clocks
+
+``ir`` and ``electrical`` failed only on their pending rows, which no longer
+cover a miss and are removed, and ``record`` because the figures moved; the
+figures are renewed by an ``--only slack,power,placement,routing --record``
+run. The results against cluster-s5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - cluster-s5
+     - cluster-s6
+   * - setup, SS
+     - -9.0 ps (``wl_credit``)
+     - +5.8 ps
+   * - hold, FF
+     - -60.1 ps (scan hops into the gate copy's group)
+     - -32.8 ps (229 endpoints, ``s_axis_*`` into the stream ingress)
+   * - hold, TT
+     - passed
+     - -10.6 ps (41 endpoints, the same inputs)
+   * - port-register skew, SS / TT / FF
+     - 84.4 ps / failed / passed
+     - 38.9 ps (passes) / 63.4 ps / 85.8 ps
+   * - slew, SS
+     - 352.6 ps on 3 pins
+     - 313.9 ps worst, passes
+   * - static drop, VDD / VSS
+     - 5.09% / 4.58%
+     - 1.82% / 1.86%, passes
+   * - DRC, LVS, routing
+     - passed
+     - passed
+
+The port registers now sit within 39 ps of their mean at SS, as the tree
+stage aimed, but the groups spread at the faster corners:
+
+::
+
+   port_skew/func/TT/core_clk: 0.063434 ns (at most 0.04545),
+     u_spine/u_link_control/gen_segment[4].data[117]/CLK at 0.4325, mean 0.4959
+   port_skew/func/FF/core_clk: 0.085818 ns (at most 0.04545),
+     u_spine/u_link_control/gen_segment[4].data[117]/CLK at 0.3435, mean 0.4293
+
+The stream input's registers lie in the north strip and hang on the
+H-tree's north row, and the link segments' registers lie in the south
+strip and hang on its ladder, 15 LVT rungs from the root. Traced from the
+extracted parasitics, the segment 4 register's clock reaches its tap at
+469.7 ps at SS and 237.0 ps at FF (ratio 0.50), and the stream register's
+tap at 433.3 and 296.6 ps (ratio 0.68), since half of the H-tree's delay is
+wire, which does not speed up with the cells. The same cause leaves the
+stream registers 90 ps after sign-off's reference register at FF, where the
+stream inputs miss hold, while the flow's own repair, which picks its
+reference with both corners loaded, saw them 22 ps better.
+
+6. Port groups by flavour (cluster-e3, not kept)
+================================================
+
+A routed repair step moved each port-register group, one level of its own
+clock cells at a time, by one flavour step towards the mean of the port
+registers at SS and FF. In the flow's timing of cluster-r6 the stream
+groups ran out of steps (all SLVT) at 59 to 64 ps after the mean at FF,
+the segment groups stopped where they were early at one corner and late at
+the other, and the single ``s_axis_tready`` register reached 43 ps before
+the mean at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's timing, 1,562 port registers)
+     - cluster-e2
+     - cluster-e3
+   * - largest distance from the mean, SS
+     - 42.1 ps
+     - 43.0 ps
+   * - largest distance from the mean, FF
+     - 71.3 ps
+     - 64.0 ps
+
+That would not pass at FF and put SS at risk, so the step was dropped and
+cluster-e2 stays the layout of record.
+
+7. Flat timing (flat-5)
+=======================
+
+``make flat_timing`` on slice-e3 and cluster-e2 with their extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flat-4
+     - flat-5
+   * - func setup at SS
+     - -33.4 ps
+     - +5.8 ps
+   * - func hold at FF
+     - -60.1 ps
+     - -35.2 ps (``wl_data`` outputs of link segment 0)
+   * - shift setup at SS, hold at FF
+     - +104.2 ps, -60.1 ps
+     - +90.6 ps, -31.5 ps
+   * - slice clock pins at SS
+     - 397.4 to 441.3 ps
+     - 449.9 to 456.1 ps (spread 6.2)
+   * - SRAM clock pins at SS
+     - 645.6 to 726.4 ps
+     - 698.3 to 740.5 ps
+   * - slice port registers at SS
+     - 613.0 to 681.6 ps
+     - 665.6 to 695.7 ps (24.0 within each slice)
+   * - all sinks at SS
+     - 302.7 ps skew, 860.9 ps insertion
+     - 613.8 to 740.5 ps: 126.7 ps skew, 740.5 ps insertion
+   * - all sinks at FF
+     - --
+     - 193.1 ps skew
+
+The latest sink is now an SRAM clock pin of slice 6 and the earliest a
+stream ingress register. The trunk's SLVT repeaters bring ``core_clk`` to
+the slice pins in about 450 ps against the budget's 290, and the slice
+adds 201 to 297 ps of its own, so insertion stays over 600 ps; at FF the
+wire-heavy trunk and the cell-heavy ladders and slice trees spread the
+sinks by 193 ps. The worst slack into each collection stage is in
+``runs/collection_stages.txt`` and in the specification, section 4.2.
+
+8. Not checked
+==============
+
+The supply grid's straps over the slices were judged by sign-off's drop,
+DRC and LVS only, not by an electromigration check (the kit has no current
+limits). The ladder of the south strip was not built from cells and wires
+that scale like the trunk, which is the fix that the FF spread points to.
+``make signoff`` was not run as one command in this pass; its steps were
+run one by one (the builds, both sign-off runs, the floorplan checks, the
+cell shares, the scan shift, the bench and flat timing).

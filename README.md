@@ -20,16 +20,18 @@ bitstream and sign SRAMs in a column on the east edge, and the ports on the
 west edge, which faces the spine.
 
 **Status: not signed off.** Both levels are at full size. The slice is
-signed off: its whole sign-off run slice-s7 ended SIGNOFF PASS on the slice
-routed from commit 54f9d89 (slice-r9), whose unit clock gates take the slice
-enable combined with their own and are copied by region. The cluster was
-rebuilt on it (cluster-r5, routed with 0 violations, then repaired by
-flavour swaps in cluster-e1). Its whole sign-off run cluster-s5 passes 24
-checks, routing, DRC, LVS and the clock-pin slew among them, and leaves
-setup (-9.0 ps), hold (-60.1 ps at FF), port-register skew, slew on 3 pins
-and the static drop open on the pending list; it failed on the record of
-figures, which is renewed. Every open item stands in `signoff/pending` with
-its figure.
+signed off: its whole sign-off runs slice-s7 and slice-s8 (the latter under
+signoff 1.6d) ended SIGNOFF PASS on the slice routed from commit 54f9d89
+(slice-r9), whose unit clock gates take the slice enable combined with their
+own and are copied by region. The cluster was rebuilt on it with a supply
+grid aligned to the slice rows and a reworked spine tree (cluster-r6, routed
+with 0 violations). Its whole sign-off run cluster-s6 passes 25 checks,
+among them routing, DRC, LVS, setup (+5.8 ps at SS), slew, clock-pin slew
+and the static drop (1.82% VDD, 1.86% VSS against 2.0). Hold on the stream
+inputs (-32.8 ps at FF, -10.6 ps at TT) and the port-register skew at TT
+and FF (63.4 and 85.8 ps against 45.5) stay open on the pending list with
+their cause. The flat clock misses its budget (flat-5: 126.7 ps of skew and
+740.5 ps of insertion against 100 and 600).
 
 **RTL freeze** is declared at commit 4081152 ("Keep every slice register's RTL
 name through synthesis; freeze the outline"). The slice outline frozen with it
@@ -53,32 +55,32 @@ figure and the run that produced it (runs are described in `runs/`).
 | First code after descriptor | <= 8 cycles | 7 | slice assertion, every bench run |
 | Slice output register to port | <= 5 cycles, equal | 4 for every slice | RTL (three collection stages and the link register) |
 | Slice cells (plan about 61,000) | size bar 78,000 | 60,706 synthesized | slice-s7 |
-| Spine cells (plan about 27,000) | size bar 42,000 | 26,634 synthesized, 41,415 final | cluster-s4 |
+| Spine cells (plan about 27,000) | size bar 42,000 | 26,634 synthesized, 42,721 final | cluster-s6 |
 | Slice utilization (plan measure) | 52 +/- 2% | 51.6% final | slice-r9, floorplan check |
 | Setup at SS, slice | >= 0 | +33.6 ps | slice-s7 |
 | Hold at FF, slice | >= 0 | +0.25 ps | slice-s7 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-s7 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice-s8 |
 | Slice clock, pin to registers and SRAMs (SS) | <= 290 ps, spread <= 45 ps | 201.2 to 296.7 ps, spread 95.5 ps (1st to 99th percentile 44.0 ps) | slice-r9 (extracted) |
-| Setup at SS, cluster placed | >= -45 ps | +2.2 ps after repair (-134.6 before) | cluster-p4 |
-| Setup and hold, cluster after global-route repair | >= 0 | +16.2 ps, +12.0 ps | cluster-r4 |
-| Global routing overflow | 0 | slice 0, cluster 0 | slice-r9, cluster-r5 |
-| Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s7, cluster-s5 |
-| Setup and hold at the cluster, sign-off | >= 0 | -9.0 ps (SS, wl_credit into credit_in), -60.1 ps (FF, scan hops into one capture group) | cluster-s5 |
+| Setup at SS, cluster placed | >= -45 ps | +8.8 ps after repair | cluster-r6 |
+| Setup and hold, cluster after global-route repair | >= 0 | +4.3 ps, +8.6 ps | cluster-r6 |
+| Global routing overflow | 0 | slice 0, cluster 0 | slice-r9, cluster-r6 |
+| Router markers, LVS shorts | 0 | slice 0 and 0, cluster 0 and 0 | slice-s8, cluster-s6 |
+| Setup and hold at the cluster, sign-off | >= 0 | +5.8 ps (SS); hold -32.8 ps (FF) and -10.6 ps (TT) on the stream inputs | cluster-s6 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s7 |
-| Setup and hold, flat | >= 0 | func: -33.4 ps setup (SS), -60.1 ps hold (FF); shift: +104.2, -60.1 ps | flat-4, `make flat_timing` |
-| Skew, flat | <= 100 ps | 302.7 ps over all registers and SRAM clock pins (SS) | flat-4 |
-| Insertion delay, flat | <= 600 ps | 860.9 ps in one collection capture group, 726.4 ps at the latest SRAM clock pin (SS) | flat-4 |
-| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 397.4 to 441.3 ps | flat-4 |
+| Setup and hold, flat | >= 0 | func: +5.8 ps setup (SS), -35.2 ps hold (FF, `wl_data` outputs); shift: +90.6, -31.5 ps | flat-5, `make flat_timing` |
+| Skew, flat | <= 100 ps | 126.7 ps over all registers and SRAM clock pins (SS), 193.1 ps (FF) | flat-5 |
+| Insertion delay, flat | <= 600 ps | 740.5 ps at an SRAM clock pin (SS) | flat-5 |
+| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 449.9 to 456.1 ps | flat-5 |
 | Clock-pin slew at TT, slice | <= 60 ps | passed | slice-s7 |
-| Clock-pin slew at TT, cluster | <= 60 ps | passed | cluster-s5 |
-| Port-register skew, cluster | <= 45.5 ps | 84.4 ps (266 of 1,598 port registers, SS) | cluster-s5 |
-| Slew, cluster | <= 320 ps | 352.6 ps on 3 pins (SS) | cluster-s5 |
-| Hold-fix buffers | <= 10% of cell area | slice 3.00%, spine 7.26% | slice-r9, cluster-r5, `scripts/cell_shares.tcl` |
-| SLVT share | <= 28% of cells | slice 21.53%, spine 16.23% | slice-r9, cluster-r5, `scripts/cell_shares.tcl` |
+| Clock-pin slew at TT, cluster | <= 60 ps | 49.7 ps, passed | cluster-s6 |
+| Port-register skew, cluster | <= 45.5 ps | 38.9 ps at SS (passed); 63.4 ps at TT, 85.8 ps at FF | cluster-s6 |
+| Slew, cluster | <= 320 ps | 313.9 ps worst (SS), passed | cluster-s6 |
+| Hold-fix buffers | <= 10% of cell area | slice 3.00%, spine 7.81% | slice-r9, cluster-r6, `scripts/cell_shares.tcl` |
+| SLVT share | <= 28% of cells | slice 21.53%, spine 15.86% | slice-r9, cluster-r6, `scripts/cell_shares.tcl` |
 | Idle standard-cell power | <= 15% of full load | 3.69% on slice 0 (TT, extracted) | slice-r7, `make idle_power` |
 | Slice power, workload | | 82.2 mW at TT (SRAMs estimated) | slice-s7 |
-| Static IR drop | 0.5% slice, 2.0% top | slice 0.366%; top 5.09% VDD, 4.58% VSS fed at the bumps | slice-s7, cluster-s5 |
-| Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r3 (not rerun on cluster-r4), `make scan_shift` |
+| Static IR drop | 0.5% slice, 2.0% top | slice 0.366%; top 1.82% VDD, 1.86% VSS fed at the bumps | slice-s8, cluster-s6 |
+| Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r6, `make scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | cluster 29 of 30 and 18 of 20; slice 28 of 30 and 18 of 20 | signoff mutants (cluster function checks, slice-s5) |
 | Line and branch coverage | 90% | cluster 99.9% lines, 99.5% branches; slice 100%, 100% | signoff coverage |
 
@@ -115,28 +117,30 @@ synthesis.
 
 ## Open items
 
-- The cluster (cluster-s5) misses setup by 9.0 ps on an input path
-  (`wl_credit`) and hold by 60.1 ps at FF on scan hops into one collection
-  capture group, whose clock gate copy hangs 530 um from its tap; the port
-  registers spread by 84.4 ps against 45.5, 3 pins reach 352.6 ps of slew,
-  and the static drop is 5.09% (VDD) against 2.0.
+- The cluster (cluster-s6) misses hold on the stream inputs by 32.8 ps at
+  FF (229 endpoints) and 10.6 ps at TT, and its port registers spread by
+  63.4 ps at TT and 85.8 ps at FF against 45.5 (38.9 ps at SS passes). The
+  stream input's registers in the north strip hang on the H-tree, half of
+  whose delay is wire, and the link segments' registers in the south strip
+  on a ladder of LVT rungs. Balanced at SS, the rungs speed up more than the
+  wires at FF. A routed repair that moved each port group by flavour swaps
+  brought the FF spread only from 71 to 64 ps in the flow's own timing and
+  pushed one register to 43 ps at SS, so it was not kept (cluster-e3,
+  `runs/cluster_sixth_pass.rst`). A ladder that scales like the trunk is
+  the fix that remains.
 - The slice's clock (slice-r9) reaches its registers and SRAMs 201.2 to
   296.7 ps after its pin at SS, against the budget's 290 ps and a spread of
   45 ps: four SRAMs hang on leaf nets split far from their pins, and the
   slice gate's enable register on the ungated branch is the earliest
   (`runs/clock_budget.rst`). A tree with a gate copy beside each SRAM was
   tried at the tree stage only (slice-c4).
-- A supply grid that reads 1.88% and 1.90% in sign-off's drop analysis on
-  cluster-s4's routed database was not adopted: global placement on it
-  diverged, and without the routability mode its global routing overflowed
-  (cluster-p5, cluster-g1).
-- Flat (flat-4), func setup misses by 33.4 ps (from -148.4 in flat-3) and
-  hold by 60.1 ps in both modes; skew is 302.7 ps and insertion 860.9 ps
-  against 100 and 600 (flat-3: 263.9 and 1,013.6). One collection capture
-  group sets the latest sinks and the worst hold: a copy of its clock gate,
-  made by the resizer in global placement, hangs 530 um from its tap. The
-  trunk brings `core_clk` to the slice pins in 397 to 441 ps against the
-  budget's 290 (`runs/clock_budget.rst`).
+- Flat (flat-5), func setup passes (+5.8 ps) and hold misses by 35.2 ps at
+  FF on the `wl_data` outputs of the link segment registers, which are
+  early at FF for the reason above (shift: -31.5 ps). Skew is 126.7 ps and
+  insertion 740.5 ps at SS against 100 and 600 (flat-4: 302.7 and 860.9).
+  The trunk brings `core_clk` to the slice pins in 450 to 456 ps against
+  the budget's 290, and the slice adds 201 to 297 ps. Three trees have
+  missed the budget in flat timing (flat-3, flat-4, flat-5).
 - LANES stays at 8, because the cluster rate of 8 * LANES weights per cycle must
   reach 64. The slice is about 2.3 times the first estimate of 26,000 cells,
   mostly delay lines of the two transforms and pipeline registers, and the
