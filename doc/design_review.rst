@@ -48,7 +48,9 @@ the design was changed where the case held. Testbench runs are named by their
      - slice assertion at every block start in every run (7 cycles measured);
        slice assertion that set 1's seeds are read before step 256;
        a k-induction proof, run outside the repository, that no tail read is
-       due with a streaming read; ``back_to_back`` (idle and busy slices)
+       due with a streaming read; the tail-read check bound into every
+       slice in ``make bench`` and its negative test (``make
+       tail_check_selftest``); ``back_to_back`` (idle and busy slices)
    * - R3
      - With the whole slice tree gated at its root, a word arriving at an idle
        slice was never captured and its credit never returned, so dispatch to
@@ -80,12 +82,11 @@ the design was changed where the case held. Testbench runs are named by their
      - serious
      - Each rail has its own 50 um bump grid, offset by 25 um. The split is
        0.5% in the slice and 2.0% at the top, with wide M8 and M9 straps.
-     - early IR analysis of the placed cluster (``make cluster_ir``), which
-       read 6.6% on VDD at the slice feed points and 2.5% at spine cells in
-       its first pass, so the top share is still missed; sign-off ``ir`` at
-       both levels, which now feeds each rail at its bumps alone
-       (``signoff/wdec_cluster.sources.toml``); the slice reads 0.548% on VSS
-       in slice-s2
+     - sign-off ``ir`` at both levels, feeding each rail at its bumps alone
+       (``signoff/wdec_cluster.sources.toml``): cluster-s6 reads 1.82% on VDD
+       and 1.86% on VSS, slice-s8 0.366%; early analysis of the placed
+       cluster (``make cluster_ir``, 1.82% and 1.86% on cluster-r6) and its
+       negative test (``make cluster_ir_selftest``)
    * - R6
      - An APB access to a core register during a core-only reset waited for an
        acknowledge held in reset, so ``apb_pready`` stayed low and the bus
@@ -156,9 +157,9 @@ the design was changed where the case held. Testbench runs are named by their
        290 ps, spread at most 30 ps). Spine registers, the north and south
        strips included, are balanced to the slice pin arrival plus the
        slice's own insertion from its timing model.
-     - flat-4 (skew over every core_clk register and SRAM clock pin at most
+     - flat-5 (skew over every core_clk register and SRAM clock pin at most
        100 ps, hold at FF on every spine-to-slice input, and the clock
-       arrival report)
+       arrival report): 126.7 ps at SS, still missed
    * - C2
      - A slice tree of 260 ps has no margin in LVT. The trunk from the west
        pin to the far corner takes 115 to 127 ps, branch buffers 35 to 40 ps,
@@ -172,7 +173,8 @@ the design was changed where the case held. Testbench runs are named by their
        from the core_clk pin to the slice clock pins and 290 ps inside the
        slice.
      - slice-r9 (insertion by tree level inside the slice, at most 290 ps to
-       every register and SRAM clock pin); flat-4 (insertion at most 600 ps)
+       every register and SRAM clock pin: 201.2 to 296.7 ps); flat-5
+       (insertion at most 600 ps: 740.5 ps, still missed)
    * - C3
      - The north strip is about 850 um from the clock pin. At 0.32 ps/um and
        a leaf stage it arrived at 312 ps (328 ps with OCV), beyond the
@@ -180,4 +182,4 @@ the design was changed where the case held. Testbench runs are named by their
      - minor
      - Covered by the fix of C1. The north strip is balanced with the slice
        registers and arrives near 540 ps.
-     - flat-4 (flat skew and the clock arrival report)
+     - flat-5 (flat skew and the clock arrival report)
