@@ -67,7 +67,7 @@ from the repeater to the gate. Repeaters of gated groups are now moved
 beside the gate after the tree is built, and a gate that has moved more than
 60 um from its tap gets one.
 
-The link segments and the stream input sit in the south strip, 120 um below
+The link segments' registers sit in the south strip, 120 um below
 the first slice row. On that row's ladder they could start no earlier than
 the row's leaf, and segment 0's registers stayed 65 ps after the target even
 from the first rung. The strip now has a ladder of its own from the root
