@@ -135,8 +135,8 @@ set near_cell    BUFx8_ASAP7_75t_SL
 set ladder_steps 32
 set first_rung   10
 
-# The south strip holds the weight link's segment registers and the stream
-# input, 120 um below the first slice row. Hung on that row's ladder, the
+# The south strip holds the weight link's segment registers, 120 um below
+# the first slice row. Hung on that row's ladder, the
 # strip's groups could start no earlier than the row leaf, and segment 0
 # arrived 65 ps after its target at the slow corner even from the first
 # rung (cluster-s5: port-register skew 84.4 ps against 45.5). The strip has
