@@ -288,3 +288,32 @@ that scale like the trunk, which is the fix that the FF spread points to.
 ``make signoff`` was not run as one command in this pass; its steps were
 run one by one (the builds, both sign-off runs, the floorplan checks, the
 cell shares, the scan shift, the bench and flat timing).
+
+9. Analyses on the layouts of record
+====================================
+
+Idle against full-load standard-cell power of the whole cluster at gate
+level (``make cluster_idle_power``, cluster-e2 and slice-e3 with their
+extracted parasitics, TT). The script first failed to build, because it had
+a model only for the gate ``ICGx1_ASAP7_75t_L`` and the slice's tree now uses
+``ICGx2_ASAP7_75t_SL``; it now gives every clock gate cell found in the
+netlists the same behaviour under its own name.
+
+::
+
+   part             idle mW        full load mW    ratio
+   spine              3.655              34.266   10.67%
+   u_slice0           2.138              47.280    4.52%
+   cluster           20.754             412.439    5.03%
+   idle_power: pass, idle standard-cell power of the cluster is 5.03% of
+   full load (limit 15%)
+
+``make handoff`` built the 26 views from these layouts and its check
+passed; ``make cluster_scan_shift`` shifted all 17 chains through the slices
+(91,844 scan flops); ``scripts/xcheck.sh`` passed. CI (``bash .ci/run``)
+passed 12 of 12 steps in a fresh clone of commit 18905c9 with an empty
+HOME, including the new bench and tail-read self-test steps.
+
+The tree stage was run once more after a comment in its script changed,
+and gave the same tap moves and sizes; the stages after it were not rerun,
+since their inputs' content did not change.

@@ -211,6 +211,21 @@ measure() {
     done
     step models 600 yosys -q -p "$script write_verilog -noattr $sim/asap7_cells.v"
 
+    # The slice's tree uses other clock gate sizes and flavours (ICGx2 SLVT,
+    # and the flavour swaps of the routed repair), each given the project
+    # model's behaviour under its own name.
+    local netlists=("$prepare/wdec_slice.v")
+    [ $cluster -eq 1 ] && netlists+=("$prepare_cluster/wdec_cluster.v")
+    local gates
+    gates=$(grep -ho '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' "${netlists[@]}" | tr -d ' ' | sort -u |
+            grep -vx ICGx1_ASAP7_75t_L)
+    : > "$sim/clock_gates.v"
+    for gate in $gates; do
+        sed "s/^module ICGx1_ASAP7_75t_L /module $gate /" tb/models/ICGx1_ASAP7_75t_L.v >> "$sim/clock_gates.v"
+    done
+    grep -c "^module ICG" "$sim/clock_gates.v" > /dev/null || [ -z "$gates" ] ||
+        fail "no clock gate model written for $gates"
+
     # ------------------------------------------------------------------------
     # Gate-level testbench
     # ------------------------------------------------------------------------
@@ -222,14 +237,14 @@ measure() {
     if [ $cluster -eq 1 ]; then
         printf '%s\n' '`verilator_config' 'tracing_off -scope "power_bench.*"' \
             'tracing_on  -scope "power_bench.bench.dut*"' > "$sim/power_cluster.vlt"
-        sources=("$sim/power_cluster.vlt" tb/models/*.sv tb/models/*.v "$sim/asap7_cells.v"
+        sources=("$sim/power_cluster.vlt" tb/models/*.sv tb/models/*.v "$sim/asap7_cells.v" "$sim/clock_gates.v"
                  "$prepare/wdec_slice.v" "$prepare_cluster/wdec_cluster.v" tb/wdec_cluster_tb.sv tb/power_bench.sv)
         build_jobs=$jobs
     else
         local rtl
         rtl=$(python3 scripts/design_files.py design.json files | tr ' ' '\n' | grep -v '^rtl/wdec_slice.sv$')
         [ -n "$rtl" ] || fail "no RTL file list from design.json"
-        sources=(tb/power_slice.vlt tb/models/*.sv tb/models/*.v "$sim/asap7_cells.v"
+        sources=(tb/power_slice.vlt tb/models/*.sv tb/models/*.v "$sim/asap7_cells.v" "$sim/clock_gates.v"
                  "$prepare/wdec_slice.v" $rtl tb/wdec_cluster_tb.sv tb/power_bench.sv)
     fi
     local key

@@ -77,7 +77,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Slew, cluster | <= 320 ps | 313.9 ps worst (SS), passed | cluster-s6 |
 | Hold-fix buffers | <= 10% of cell area | slice 3.00%, spine 7.81% | slice-r9, cluster-r6, `scripts/cell_shares.tcl` |
 | SLVT share | <= 28% of cells | slice 21.53%, spine 15.86% | slice-r9, cluster-r6, `scripts/cell_shares.tcl` |
-| Idle standard-cell power | <= 15% of full load | 3.69% on slice 0 (TT, extracted) | slice-r7, `make idle_power` |
+| Idle standard-cell power | <= 15% of full load | cluster 5.03% (spine 10.67%, each slice 4.5%); slice 0 alone 3.69% | cluster-e2 and slice-e3, `make cluster_idle_power`; slice-r7, `make idle_power` |
 | Slice power, workload | | 82.2 mW at TT (SRAMs estimated) | slice-s7 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.366%; top 1.82% VDD, 1.86% VSS fed at the bumps | slice-s8, cluster-s6 |
 | Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-r7, cluster-r6, `make scan_shift` |
@@ -152,8 +152,8 @@ synthesis.
   the repository, and checked in every `make bench` run by a testbench check
   bound into each slice, which sign-off's bench cannot carry); the egress `out_data` mutant and the spurious release after reset
   cannot be seen at the cluster ports; the BLOCKS counter's top bit is not
-  reached by a short test; the idle power figure covers slice 0 only, from a
-  zero-delay simulation. Mutant survivors that no port-level test
+  reached by a short test; the idle power figures come from zero-delay
+  simulations. Mutant survivors that no port-level test
   within the specification can see are listed with their reasons in the
   commit that added `+test=slow_link`; one (a constant bit of the lane's hash
   offset) is equivalent to the design.
