@@ -820,6 +820,17 @@ own gate whose buffer is nearest the pin. The spine's register groups are
 balanced to the slice pin arrival plus the slice's own insertion, so that
 spine-to-slice paths and the port budgets see no offset.
 
+Each spine gate has a tap of its own on the ladder of its nearest row, with a
+repeater beside the gate once the tree builder has placed it, and a copy of a
+gate that the builder makes for registers far from the rest becomes a group
+of its own. The south strip, which holds the link segment registers, has a
+ladder started at the root buffer beside it, since the first row's leaf
+arrives too late for it. The north strip's groups hang on the last row's
+ladder. The two strips therefore reach their registers through different
+mixes of wire and cells, which agree at the slow corner but not at the fast
+one (run flat-5: 126.7 ps of skew at SS and 193.1 ps at FF, 740.5 ps of
+insertion at SS). The budget above is not yet met.
+
 8. Power grid
 =============
 

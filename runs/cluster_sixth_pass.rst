@@ -315,5 +315,5 @@ passed 12 of 12 steps in a fresh clone of commit 18905c9 with an empty
 HOME, including the new bench and tail-read self-test steps.
 
 The tree stage was run once more after a comment in its script changed,
-and gave the same tap moves and sizes; the stages after it were not rerun,
-since their inputs' content did not change.
+and gave the same tap moves and sizes. The later stages' results were kept
+and their stamps renewed by hand, since only that comment had changed.
