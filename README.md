@@ -31,7 +31,9 @@ and the static drop (1.82% VDD, 1.86% VSS against 2.0). Hold on the stream
 inputs (-32.8 ps at FF, -10.6 ps at TT) and the port-register skew at TT
 and FF (63.4 and 85.8 ps against 45.5) stay open on the pending list with
 their cause. The flat clock misses its budget (flat-5: 126.7 ps of skew and
-740.5 ps of insertion against 100 and 600).
+740.5 ps of insertion against 100 and 600). Release 1.0 (tag `v1.0`) hands
+off these layouts, slice-e3 and cluster-e2 (`make handoff`, described in
+`doc/integration.rst`), with the open items below.
 
 **RTL freeze** is declared at commit 4081152 ("Keep every slice register's RTL
 name through synthesis; freeze the outline"). The slice outline frozen with it
