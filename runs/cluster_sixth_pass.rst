@@ -308,8 +308,10 @@ netlists the same behaviour under its own name.
    idle_power: pass, idle standard-cell power of the cluster is 5.03% of
    full load (limit 15%)
 
+Its self-test (``make cluster_idle_power_selftest``) failed on each bad
+input as it must, the case of a slice that the cluster lacks included.
 ``make handoff`` built the 26 views from these layouts and its check
-passed; ``make cluster_scan_shift`` shifted all 17 chains through the slices
+passed, and failed on a missing slice abstract in ``make handoff_selftest``; ``make cluster_scan_shift`` shifted all 17 chains through the slices
 (91,844 scan flops); ``scripts/xcheck.sh`` passed. CI (``bash .ci/run``)
 passed 12 of 12 steps in a fresh clone of commit 18905c9 with an empty
 HOME, including the new bench and tail-read self-test steps.
