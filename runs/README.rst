@@ -527,3 +527,12 @@ was not produced by that run.
      - --
      - --
      - ``cluster_sixth_pass.rst`` (skew 126.7 ps, insertion 740.5 ps)
+   * - cluster-c10
+     - clock tree (scratch)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``cluster_sixth_pass.rst`` (south ladder of SLVT BUFx16f rungs 150 um apart: strips keep their offsets across corners)

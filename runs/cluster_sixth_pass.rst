@@ -319,3 +319,36 @@ HOME, including the new bench and tail-read self-test steps.
 The tree stage was run once more after a comment in its script changed,
 and gave the same tap moves and sizes. The later stages' results were kept
 and their stamps renewed by hand, since only that comment had changed.
+
+10. A ladder that scales like the trunk (cluster-c10, scratch)
+==============================================================
+
+The tree stage of cluster-r6 already shows the split at FF in its own
+estimate of the port registers' arrivals, so the fix can be judged there.
+In a scratch copy of the stage the south strip's ladder was built from the
+trunk's cell, an SLVT BUFx16f, with each rung 150 um from the last (rungs
+alternate 75 um west and east of the spine's middle), in place of BUFx4 LVT
+rungs side by side. Estimated distance of each group's mean from the mean of
+the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - cluster-r6, SS / FF
+     - cluster-c10, SS / FF
+   * - link segments (1,024)
+     - -2.9 / -28.1 ps
+     - +12.6 / +13.2 ps
+   * - stream entries 0 and 1 (512)
+     - +5.8 to +6.7 / +56.3 ps
+     - -24.4 to -25.3 / -26.8 ps
+   * - largest, all port registers
+     - 34.9 / 57.4 ps
+     - 90.5 / 69.9 ps
+
+The groups now keep their offsets from one corner to the other, which is
+the point of the change. The offsets themselves grew, because a rung of the
+new ladder is about 55 ps against 26 ps, and the spine registers spread to
+815.6 ps. The next tree should take the trunk-like rungs for the bulk of the
+strip's delay and a few fine rungs at the end. It was not routed.
