@@ -826,10 +826,20 @@ gate that the builder makes for registers far from the rest becomes a group
 of its own. The south strip, which holds the link segment registers, has a
 ladder started at the root buffer beside it, since the first row's leaf
 arrives too late for it. The north strip's groups hang on the last row's
-ladder. The two strips therefore reach their registers through different
-mixes of wire and cells, which agree at the slow corner but not at the fast
-one (run flat-5: 126.7 ps of skew at SS and 193.1 ps at FF, 740.5 ps of
-insertion at SS). The budget above is not yet met.
+ladder.
+
+Cell delay shrinks more from the slow to the fast corner than wire delay
+does. A row's ladder starts from the H-tree, whose buffers sit 150 um apart
+on wide wire, and the mean register's arrival keeps about 0.70 of its slow
+value at the fast corner. A strip ladder of LVT rungs side by side keeps only
+0.51, and the link segment registers then came 60 ps earlier against the
+mean at the fast corner than at the slow one (run cluster-s6). The strip's
+ladder therefore starts with five rungs of the H-tree's own cell 150 um
+apart, which stand in for the H-tree up to a row leaf's input, and goes on
+with rungs like a row's. Each group that holds port registers then takes
+the rung and tap size that keep its middle nearest the mean register arrival
+at both the slow and the fast corner, since sign-off holds port registers
+within 5% of the period of that mean at every corner.
 
 8. Power grid
 =============

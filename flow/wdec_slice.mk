@@ -7,7 +7,10 @@
 # content stamp of its inputs changes, so a fresh checkout rebuilds nothing.
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_THREADS ?= 8
+# The layouts of record were built at six threads, and a stage repeats
+# exactly only at the thread count that built it: the count is part of each
+# stage's stamp, so another count rebuilds every stage.
+FLOW_THREADS ?= 6
 ORFS_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 SLICE_DIR  := build/wdec_slice

@@ -536,3 +536,12 @@ was not produced by that run.
      - --
      - --
      - ``cluster_sixth_pass.rst`` (south ladder of SLVT BUFx16f rungs 150 um apart: strips keep their offsets across corners)
+   * - cluster-c11
+     - clock tree (scratch)
+     - +15.7
+     - 0
+     - +8.8
+     - --
+     - --
+     - --
+     - ``cluster_seventh_pass.rst`` (five trunk rungs ahead of the strip ladder, port groups set at SS and FF: largest port-register offset 20.8 ps SS, 11.7 ps FF, estimated)

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 open_stage detail
 source [file join [file dirname [info script]] cluster_rc.tcl]
 
@@ -150,10 +151,26 @@ dict set row_nets $strip_y [[[$block findInst slice_clk_root] findITerm Y] getNe
 lappend rows $strip_y
 set rows [lsort -real $rows]
 
+# The strip's ladder was first all LVT BUFx4 rungs side by side, about 580
+# ps of cell delay, while a row's ladder starts from the H-tree, which is
+# half wire. Cell delay shrinks more at FF than wire delay does, so the
+# strip's registers came 60 ps earlier, against the mean register, at FF than
+# at SS (cluster-s6: port-register skew 85.8 ps at FF). Its ladder now starts
+# with trunk rungs, the H-tree's own cell 150 um apart, which stand in for the
+# H-tree up to a row leaf's input (cluster-c10 showed such rungs keep their
+# offset across corners), and goes on with rungs like a row's.
+set strip_trunk_rungs 5
 set rungs {}
 foreach row $rows {
     set net [dict get $row_nets $row]
     set nets [list $net]
+    if {$row == $strip_y} {
+        for {set step 1} {$step <= $strip_trunk_rungs} {incr step} {
+            set x [expr {$step % 2 ? $tree_x - 75 : $tree_x + 75}]
+            set net [place_buffer $tree_cell [format "spine_clk_strip_trunk%d" $step] $x $row $net]
+        }
+        set nets [list $net]
+    }
     for {set step 1} {$step <= $ladder_steps} {incr step} {
         set net [place_buffer $ladder_cell [format "spine_clk_row%d_rung%d" [lsearch $rows $row] $step] \
             [expr {$tree_x - 4}] $row $net]
@@ -335,10 +352,13 @@ detailed_placement
 foreach buffer $tree_buffers { $buffer setPlacementStatus FIRM }
 
 # ----------------------------------------------------------------------------
-# Constraints with the built tree
+# Propagated clocks
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FLOW)
+# The port budgets' reference register is chosen when the constraints are
+# read with the tree built, from the arrivals of that moment. They are read
+# once the taps sit on their rungs (before the timing repair below), and with
+# the parasitics estimated, as sign-off reads its parasitics before the SDC.
+# Until then the clocks of the stage's first reading are propagated.
 set_propagated_clock [all_clocks]
 # Estimated again first: without it repair_clock_nets stopped with EST-0104
 # once the gates' tap nets were left out of the builder's list.
@@ -528,6 +548,105 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 
 # ----------------------------------------------------------------------------
+# Port register groups at both corners
+# ----------------------------------------------------------------------------
+# Sign-off holds each register on a port path within 5% of the period of the
+# mean register arrival, at every corner. The choice above works at SS, and a
+# group whose clock path has more wire than the mean's drifts late at FF: the
+# stream registers, 100 um above the north row's ladder, sat 12 to 20 ps after
+# the mean at SS and 26 to 35 ps after it at FF (cluster-s6, which also read
+# 229 stream inputs short of hold at FF). The groups that hold port registers
+# therefore take the rung and tap size for which the larger of the group
+# middle's distances from the mean, at SS and at FF, is least. Both corners
+# are loaded, so the late arrival is SS's and the early one FF's.
+proc port_groups {} {
+    set block [ord::get_db_block]
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL" || [regexp {clk|^scan_|^apb_|rst} $name]} continue
+        if {[$bterm getIoType] eq "INPUT"} { lappend inputs $name } else { lappend outputs $name }
+    }
+    set registers {}
+    foreach pin [port_register_clocks $inputs $outputs] {
+        dict set registers [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
+    }
+    set found {}
+    dict for {name sinks} $::group_sinks {
+        foreach sink $sinks {
+            if {[dict exists $registers [get_full_name [get_cells -of_objects $sink]]]} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc corner_middle {pins property} {
+    set times [lmap pin $pins { get_property $pin $property }]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc corner_mean {pins property} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin $property]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_port_groups {names} {
+    set block [ord::get_db_block]
+    set spine [spine_clock_pins]
+    set mean_slow [corner_mean $spine arrival_max_rise]
+    set mean_fast [corner_mean $spine arrival_min_rise]
+    set changed 0
+    foreach name $names {
+        set tap [$block findInst $name]
+        set sinks [dict get $::group_sinks $name]
+        set input [get_pins $name/A]
+        set original [[$tap getMaster] getName]
+        set best ""
+        foreach size $::tap_sizes {
+            $tap swapMaster [[ord::get_db] findMaster $size]
+            set depth_slow [expr {[corner_middle $sinks arrival_max_rise] - [get_property $input arrival_max_rise]}]
+            set depth_fast [expr {[corner_middle $sinks arrival_min_rise] - [get_property $input arrival_min_rise]}]
+            foreach net [dict get $::rungs [lindex [dict get $::groups $name] 0]] {
+                set load ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} { set load [get_pins [[$iterm getInst] getName]/A]; break }
+                }
+                if {$load eq ""} continue
+                set off_slow [expr {[get_property $load arrival_max_rise] + $depth_slow - $mean_slow}]
+                set off_fast [expr {[get_property $load arrival_min_rise] + $depth_fast - $mean_fast}]
+                set cost [expr {max(abs($off_slow), abs($off_fast))}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $size $net $off_slow $off_fast]
+                }
+            }
+        }
+        lassign $best cost size net off_slow off_fast
+        $tap swapMaster [[ord::get_db] findMaster $size]
+        if {$size ne $original || [[$tap findITerm A] getNet] ne $net} { incr changed }
+        if {[[$tap findITerm A] getNet] ne $net} {
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+        }
+        puts [format "cts: port group %s: %s on %s, predicted %+.1f ps at SS and %+.1f ps at FF from the mean" \
+            $name $size [$net getName] $off_slow $off_fast]
+    }
+    return $changed
+}
+
+set port_group_names [port_groups]
+puts "cts: [llength $port_group_names] groups hold port registers"
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed [balance_port_groups $port_group_names]
+    estimate_parasitics -placement
+    puts "cts: port pass $pass, $changed groups changed"
+}
+
+# ----------------------------------------------------------------------------
 # Ladder tops
 # ----------------------------------------------------------------------------
 # Rungs above the highest tap of each ladder are removed.
@@ -562,6 +681,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 clock_report $reports/clock_tree_before_repair.txt
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+# Read with the parasitics in place: read before them, the reference register
+# was chosen from arrivals without wire delay. On cluster-e2 that choice put
+# the stream inputs' hold at FF 18 to 22 ps better than sign-off read it
+# (-14.8 against -32.8 ps); read after sign-off's parasitics, the same
+# session gives sign-off's -32.8 ps.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Timing repair

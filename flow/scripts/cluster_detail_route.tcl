@@ -39,12 +39,12 @@ write_db $build_dir/route.odb
 # Extracted timing
 # ----------------------------------------------------------------------------
 # Read from the SPEF of a child session, as in the slice's repair
-# (parasitics.tcl).
+# (parasitics.tcl), and the constraints after it, as sign-off reads them.
 source [file join [file dirname [info script]] parasitics.tcl]
+annotate_from_child $build_dir/route.odb $build_dir/route.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
-annotate_from_child $build_dir/route.odb $build_dir/route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

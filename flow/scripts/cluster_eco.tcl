@@ -18,15 +18,17 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 
 read_db $build_dir/route.odb
-set ::clock_tree_built 1
-read_sdc [file normalize [file join [file dirname [info script]] ../../constraints/wdec_cluster_eco.sdc]]
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source [file join [file dirname [info script]] cluster_rc.tcl]
 file mkdir $build_dir/reports
 
+# Parasitics first, then the constraints, as sign-off reads them: the port
+# budgets' reference register is chosen from the arrivals at that moment.
 set block [ord::get_db_block]
 annotate_from_child $build_dir/route.odb $build_dir/eco.spef
+set ::clock_tree_built 1
+read_sdc [file normalize [file join [file dirname [info script]] ../../constraints/wdec_cluster_eco.sdc]]
+set_propagated_clock [all_clocks]
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min

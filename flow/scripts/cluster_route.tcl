@@ -7,9 +7,6 @@ source [file join [file dirname [info script]] views.tcl]
 open_stage cts
 source [file join [file dirname [info script]] cluster_rc.tcl]
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FLOW)
-set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -26,7 +23,13 @@ global_route \
     -congestion_report_file $reports/congestion.rpt \
     -verbose
 
+# The constraints with the built tree are read once the parasitics are in
+# place, so that the port budgets' reference register is the one that
+# sign-off chooses (see cluster_cts.tcl).
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
