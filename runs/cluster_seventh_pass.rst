@@ -144,3 +144,111 @@ The slice clock pins arrive 8.5 ps later (462.8 to 466.9 ps at SS), since
 the root buffer now also drives the strip's first trunk rung, and every
 spine group follows them. The stream groups sit on the north row's first
 tap point with the smallest tap, so they cannot be set earlier.
+
+4. cluster-r7: the cluster rebuilt from the tree stage
+======================================================
+
+The whole flow from the tree stage (``make cluster_gds``, six threads):
+global routing without overflow, detailed routing to 0 violations. The
+tree stage's own report was as in cluster-c11. Routed and extracted, the
+flow's two-corner view read -101.1 ps of setup, -15.1 ps of hold and a TNS
+of -3,307.5 ps. From the flow's own extraction, one corner a session:
+
+* port registers against the mean: 53.2 ps at SS (the one port register of
+  the north strip's ungated band, ``s_axis_tready``, early) and 38.7 ps at
+  FF (link segment 2 and segment 0 late);
+* setup -38.3 ps at SS into ``u_core_regs`` in the north strip, from
+  ``north_reset`` on the third row; hold -10.3 ps at FF between register
+  groups of one feeder and of one collection stage.
+
+Every spine group had moved against its tree-stage estimate. One path,
+read both ways at SS (early capture clock of ``u_core_regs/blocks[31]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the clock path
+     - Tree stage, estimated (ps)
+     - Routed, extracted (ps)
+   * - pin to the north row's H-tree net
+     - 387.6
+     - 342.7
+   * - tap (SLVT BUFx4)
+     - 36.6 (16.9 fF)
+     - 30.9 (10.7 fF)
+   * - repeater beside the group
+     - 46.0
+     - 37.1
+   * - first tree buffer (LVT, SLVT after the repair)
+     - 73.9 (34.5 fF)
+     - 53.0 (25.0 fF)
+   * - leaf buffer
+     - 42.9
+     - 35.8
+   * - at the register
+     - 589.7
+     - 502.8
+
+The trunk runs in wide M7 wires once routed, which the estimate does not
+know, and every clock net of the estimate carries the M5 values, where the
+routed nets with their double spacing extract near 0.13 fF/um. A group with
+long wires below its tap therefore comes out earlier than one with short
+ones. The north strip's ungated band lost 92 ps from estimate to extraction
+(the mean lost 44 ps); the south strip's trunk rungs, which do not get the
+trunk's wide rule, lost less.
+
+5. Routed repair of the register groups (cluster-e4 to cluster-e6)
+==================================================================
+
+The routed repair (``flow/scripts/cluster_eco.tcl``) now moves the register
+groups back to the mean from the extracted parasitics, by threshold flavours
+only, which keep each cell's footprint and pins, so no wire changes:
+
+1. The clock cells below each tap are taken level by level (tap, repeater,
+   gate, the tree builder's buffers). A whole level takes a faster or slower
+   flavour while that brings the group's middle nearer the mean register
+   arrival: at SS and FF together for a group that holds port registers, at
+   SS for another group more than 18 ps from it. A slower flavour is not
+   taken where a register's clock slew would pass 75 ps at SS. A group
+   without port registers moves only while neither total negative slack,
+   setup or hold, gets worse and no worst slack falls below zero.
+2. The paths still short get their capture group moved by one level:
+   later for setup, earlier for hold, kept only if the sum of both totals
+   improves.
+3. The earlier steps stay: clock buffers with slow sinks to SLVT first, the
+   cells of failing paths to SLVT, hold path buffers to RVT.
+
+The session reads the SPEF again after the SDC: with the SDC read after the
+SPEF and not the SPEF again, the repair's own timing after its swaps read
+-2,826 ps of setup (cluster-e4), where a fresh session on the database it
+wrote read -38.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Steps
+     - Setup, flow (ps)
+     - Hold, flow (ps)
+     - Port registers, SS / FF (ps)
+   * - cluster-e4
+     - swaps as before
+     - -38.3 (SS alone)
+     - -10.3 (FF alone)
+     - 53.2 / 38.7
+   * - cluster-e5
+     - group balance without the slack guard
+     - -34.1
+     - -11.8
+     - 25.8 / 33.5
+   * - cluster-e6
+     - group balance with the guard, skew repair
+     - +1.3
+     - +0.3
+     - see sign-off
+
+cluster-e5 moved the launch group of the north strip's reset path later
+with the rest, which cost that path what its capture group gained. In
+cluster-e6, 41 groups moved by 472 swaps, 64 path cells took SLVT, one
+capture group moved later for setup (TNS -8.4 to 0) and two earlier for hold
+(TNS -12.5 to 0).

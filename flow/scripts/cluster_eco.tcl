@@ -29,6 +29,10 @@ annotate_from_child $build_dir/route.odb $build_dir/eco.spef
 set ::clock_tree_built 1
 read_sdc [file normalize [file join [file dirname [info script]] ../../constraints/wdec_cluster_eco.sdc]]
 set_propagated_clock [all_clocks]
+# The SDC's port loads, read after the SPEF, are timed wrongly until the SPEF
+# is read again: on cluster-r7 this session read -2,826 ps of setup after the
+# swaps, where a fresh session on the same database read -38.3 ps.
+foreach corner $corners { read_spef -corner $corner $build_dir/eco.spef }
 puts "eco: before the repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -74,8 +78,237 @@ proc slower_hold_paths {margin_ps setup_guard_ps} {
     return $swapped
 }
 
+# ----------------------------------------------------------------------------
+# Register groups by flavour
+# ----------------------------------------------------------------------------
+# The tree stage sets each register group on its rung from estimated wires,
+# which put the clock nets' capacitance about a third above what the routed
+# nets extract, and the trunk's wide M7 wires are not in the estimate at all.
+# Routed, the groups moved apart: on cluster-r7 the port registers of the
+# north strip's band came 53 ps before the mean register at SS, the link
+# segments up to 44 ps after it, setup failed by 38 ps into the north strip
+# and hold by 10 ps between groups 55 ps apart. Each group's clock cells are
+# taken level by level below its tap (tap, repeater, gate, the builder's
+# buffers), and a whole level takes a faster or slower flavour while that
+# brings the group's middle nearer the mean: at SS and FF together for a
+# group that holds port registers (sign-off holds those within 45.45 ps of
+# the mean at every corner), at SS for a group more than 18 ps from it. A
+# slower flavour is not taken where it would leave a register's clock slew
+# above 75 ps at SS.
+proc group_levels {tap} {
+    set levels [list [list $tap]]
+    set sinks {}
+    set nets [list [[$tap findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set level {}
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master]} {
+                    lappend sinks [get_pins [$inst getName]/CLK]
+                } elseif {[regexp {^(BUF|ICG|CLKBUF)} $master]} {
+                    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                    if {[$output getNet] eq "NULL"} continue
+                    lappend level $inst
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        if {[llength $level]} { lappend levels $level }
+        set nets $next
+    }
+    return [list $levels $sinks]
+}
+
+proc sink_middle {pins property} {
+    set times [lmap pin $pins { get_property $pin $property }]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc sink_mean {pins property} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin $property]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_sink_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc group_cost {sinks port mean_slow mean_fast} {
+    set slow [expr {[sink_middle $sinks arrival_max_rise] - $mean_slow}]
+    set fast [expr {[sink_middle $sinks arrival_min_rise] - $mean_fast}]
+    set cost [expr {$port ? max(abs($slow), abs($fast)) : abs($slow)}]
+    return [list $cost $slow $fast]
+}
+
+# The flavour one step faster (-1) or slower (+1), or "" at the end
+proc next_flavour {flavour step} {
+    set order {R L SL}
+    set index [expr {[lsearch $order $flavour] - $step}]
+    if {$index < 0 || $index >= [llength $order]} { return "" }
+    return [lindex $order $index]
+}
+
+proc flavour_of {inst} {
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} { return "" }
+    return $flavour
+}
+
+proc balance_group {name levels sinks port} {
+    set spine [lmap pin [get_pins -hierarchical */CLK] {
+        if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {"core_clk" ni [get_property [get_property $pin clocks] full_name]} continue
+        set pin
+    }]
+    set mean_slow [sink_mean $spine arrival_max_rise]
+    set mean_fast [sink_mean $spine arrival_min_rise]
+    lassign [group_cost $sinks $port $mean_slow $mean_fast] cost slow fast
+    set start [format "%+.1f/%+.1f" $slow $fast]
+    if {!$port && $cost <= 18.0} { return 0 }
+    set swaps 0
+    for {set step 0} {$step < 8 && $cost > 5.0} {incr step} {
+        set off [expr {$port && abs($fast) > abs($slow) ? $fast : $slow}]
+        set direction [expr {$off > 0 ? -1 : 1}]
+        set best ""
+        foreach level $levels {
+            set old [lmap inst $level { flavour_of $inst }]
+            set new [lmap flavour $old { next_flavour $flavour $direction }]
+            if {"" in $new || "" in $old} continue
+            foreach inst $level flavour $new { swap_flavour $inst $flavour }
+            lassign [group_cost $sinks $port $mean_slow $mean_fast] trial
+            set slew_ok [expr {$direction < 0 || [worst_sink_slew $sinks] <= 75.0}]
+            foreach inst $level flavour $old { swap_flavour $inst $flavour }
+            if {$slew_ok && $trial < $cost - 1.0 && ($best eq "" || $trial < [lindex $best 0])} {
+                set best [list $trial $level $new]
+            }
+        }
+        if {$best eq ""} break
+        lassign $best trial level new
+        set old [lmap inst $level { flavour_of $inst }]
+        set before [slack_totals]
+        foreach inst $level flavour $new { swap_flavour $inst $flavour }
+        # A group without port registers moves only while no path of the
+        # block loses slack by it.
+        if {!$port && ![totals_kept $before [slack_totals]]} {
+            foreach inst $level flavour $old { swap_flavour $inst $flavour }
+            break
+        }
+        incr swaps [llength $level]
+        lassign [group_cost $sinks $port $mean_slow $mean_fast] cost slow fast
+    }
+    puts [format "eco: group %s%s from %s to %+.1f/%+.1f ps (SS/FF from the mean), %d cells swapped" \
+        $name [expr {$port ? " (ports)" : ""}] $start $slow $fast $swaps]
+    return $swaps
+}
+
+# Total negative slack of setup and of hold, and the worst of each
+proc slack_totals {} {
+    return [list [total_negative_slack -max] [total_negative_slack -min] \
+        [worst_slack -max] [worst_slack -min]]
+}
+
+# Neither total got worse by more than 0.5 ps, nor a worst slack below zero
+proc totals_kept {before after} {
+    lassign $before setup hold worst_setup worst_hold
+    lassign $after new_setup new_hold new_worst_setup new_worst_hold
+    return [expr {$new_setup >= $setup - 0.5 && $new_hold >= $hold - 0.5 \
+        && $new_worst_setup >= min($worst_setup, 0.0) && $new_worst_hold >= min($worst_hold, 0.0)}]
+}
+
+proc balance_groups {} {
+    set block [ord::get_db_block]
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL" || [regexp {clk|^scan_|^apb_|rst} $name]} continue
+        if {[$bterm getIoType] eq "INPUT"} { lappend inputs $name } else { lappend outputs $name }
+    }
+    set registers {}
+    foreach pin [port_register_clocks $inputs $outputs] {
+        dict set registers [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
+    }
+    set swaps 0
+    set groups 0
+    foreach tap [$block getInsts] {
+        set name [$tap getName]
+        if {![string match spine_clk_tap_* $name] || [string match *_near $name]} continue
+        lassign [group_levels $tap] levels sinks
+        if {![llength $sinks]} continue
+        set port 0
+        foreach sink $sinks {
+            if {[dict exists $registers [get_full_name [get_cells -of_objects $sink]]]} { set port 1; break }
+        }
+        set count [balance_group $name $levels $sinks $port]
+        if {$count} { incr groups }
+        incr swaps $count
+        if {!$port} { dict set ::group_levels $name $levels }
+        foreach sink $sinks { dict set ::sink_group [get_full_name [get_cells -of_objects $sink]] $name }
+    }
+    puts "eco: $groups register groups moved by $swaps flavour swaps"
+}
+
+# ----------------------------------------------------------------------------
+# Skew for the paths left short
+# ----------------------------------------------------------------------------
+# A path still short of setup gets its capture group later, one level one
+# flavour slower; one short of hold gets it earlier. Groups with port
+# registers stay where the balance above set them. A step is kept only if
+# the block's total negative slack of setup and hold together improves and
+# no worst slack drops below zero.
+set group_levels {}
+set sink_group {}
+proc skew_repair {side rounds} {
+    set direction [expr {$side eq "max" ? 1 : -1}]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set groups {}
+        foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 200 \
+                          -endpoint_path_count 1 -sort_by_slack] {
+            set pin [get_property $path endpoint]
+            set cells [get_cells -quiet -of_objects $pin]
+            if {$cells eq ""} continue
+            set name [get_full_name $cells]
+            if {[dict exists $::sink_group $name] && [dict exists $::group_levels [dict get $::sink_group $name]]
+                && [dict get $::sink_group $name] ni $groups} {
+                lappend groups [dict get $::sink_group $name]
+            }
+        }
+        set moved 0
+        foreach group $groups {
+            foreach level [dict get $::group_levels $group] {
+                set old [lmap inst $level { flavour_of $inst }]
+                set new [lmap flavour $old { next_flavour $flavour $direction }]
+                if {"" in $new || "" in $old} continue
+                lassign [set before [slack_totals]] setup hold
+                foreach inst $level flavour $new { swap_flavour $inst $flavour }
+                lassign [set after [slack_totals]] new_setup new_hold
+                if {[totals_kept $before $after] && $new_setup + $new_hold > $setup + $hold + 0.5} {
+                    incr moved
+                    puts [format "eco: %s skew, group %s %s by one level: setup TNS %.1f to %.1f, hold TNS %.1f to %.1f" \
+                        $side $group [expr {$direction > 0 ? "later" : "earlier"}] $setup $new_setup $hold $new_hold]
+                    break
+                }
+                foreach inst $level flavour $old { swap_flavour $inst $flavour }
+            }
+        }
+        if {!$moved} break
+    }
+}
+
 faster_slow_leaves 75.0
+balance_groups
 faster_failing_paths 2.0 6
+skew_repair max 6
+skew_repair min 6
 slower_hold_paths 4.0 30.0
 
 puts "eco: after the repair (same parasitics)"
