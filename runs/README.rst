@@ -545,3 +545,48 @@ was not produced by that run.
      - --
      - --
      - ``cluster_seventh_pass.rst`` (five trunk rungs ahead of the strip ladder, port groups set at SS and FF: largest port-register offset 20.8 ps SS, 11.7 ps FF, estimated)
+   * - cluster-r7
+     - detailed route
+     - +8.1 (global route); -101.1 extracted
+     - 0 (global route); -3,307.5 extracted
+     - +12.0 (global route); -15.1 extracted
+     - 0
+     - 0
+     - --
+     - ``cluster_seventh_pass.rst`` (tree of cluster-c11; groups moved from their estimate once routed: port registers 53.2 ps SS, 38.7 ps FF)
+   * - cluster-e4
+     - routed repair (not kept)
+     - -38.3 (SS alone)
+     - --
+     - -10.3 (FF alone)
+     - --
+     - --
+     - --
+     - ``cluster_seventh_pass.rst`` (swaps as in cluster-e2; the repair's own timing read -2,826 ps until the SPEF was read again)
+   * - cluster-e5
+     - routed repair (not kept)
+     - -34.1
+     - -145.4
+     - -11.8
+     - --
+     - --
+     - --
+     - ``cluster_seventh_pass.rst`` (groups to the mean by flavour, no slack guard: port registers 25.8 ps SS, 33.5 ps FF)
+   * - cluster-e6
+     - routed repair
+     - +1.3
+     - 0
+     - +0.3
+     - --
+     - --
+     - --
+     - ``cluster_seventh_pass.rst`` (groups to the mean with the slack guard, skew repair of the last paths)
+   * - flat-6
+     - flat timing
+     - +1.3
+     - 0
+     - +0.2 (FF)
+     - --
+     - --
+     - --
+     - ``cluster_seventh_pass.rst`` (skew 120.0 ps, insertion 723.4 ps; shift +17.6 ps setup)
