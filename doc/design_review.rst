@@ -157,9 +157,11 @@ the design was changed where the case held. Testbench runs are named by their
        290 ps, spread at most 30 ps). Spine registers, the north and south
        strips included, are balanced to the slice pin arrival plus the
        slice's own insertion from its timing model.
-     - flat-5 (skew over every core_clk register and SRAM clock pin at most
+     - flat-6 (skew over every core_clk register and SRAM clock pin at most
        100 ps, hold at FF on every spine-to-slice input, and the clock
-       arrival report): 126.7 ps at SS, still missed
+       arrival report): 120.0 ps at SS, still missed; hold met (+0.2 ps at
+       FF); cluster-s7 (port registers within 45.45 ps of the mean register
+       at every corner: 34.4 ps at FF)
    * - C2
      - A slice tree of 260 ps has no margin in LVT. The trunk from the west
        pin to the far corner takes 115 to 127 ps, branch buffers 35 to 40 ps,
@@ -173,8 +175,8 @@ the design was changed where the case held. Testbench runs are named by their
        from the core_clk pin to the slice clock pins and 290 ps inside the
        slice.
      - slice-r9 (insertion by tree level inside the slice, at most 290 ps to
-       every register and SRAM clock pin: 201.2 to 296.7 ps); flat-5
-       (insertion at most 600 ps: 740.5 ps, still missed)
+       every register and SRAM clock pin: 201.2 to 296.7 ps); flat-6
+       (insertion at most 600 ps: 723.4 ps, still missed)
    * - C3
      - The north strip is about 850 um from the clock pin. At 0.32 ps/um and
        a leaf stage it arrived at 312 ps (328 ps with OCV), beyond the
@@ -182,4 +184,4 @@ the design was changed where the case held. Testbench runs are named by their
      - minor
      - Covered by the fix of C1. The north strip is balanced with the slice
        registers and arrives near 540 ps.
-     - flat-5 (flat skew and the clock arrival report)
+     - flat-6 (flat skew and the clock arrival report)

@@ -513,7 +513,7 @@ depth, with their extra registers placed near the link register. The
 collection bus has 8 * 130 = 1,040 bits. It runs on M7 over the slice columns
 as well as in the spine, since the slices route only up to M5.
 
-The routed cluster (flat timing of run flat-5, both levels with their
+The routed cluster (flat timing of run flat-6, both levels with their
 extracted parasitics) holds 130 registers in each of the capture, middle and
 south stages of every slice and 128 in its link segment, so the slice output
 register still reaches the port in four cycles for every slice. The worst
@@ -523,10 +523,10 @@ listed below (``runs/collection_stages.txt`` gives each slice).
 ========  ====================  ====================
 Stage     Setup at SS (ps)      Hold at FF (ps)
 ========  ====================  ====================
-capture   +12.9 (slice 6)       +29.1 (slice 2)
-middle    +21.5 (slice 6)       +5.8 (slice 0)
-south     +84.6 (slice 7)       +15.5 (slice 6)
-link      +546.5 (slice 1)      +5.2 (slice 2)
+capture   +6.7 (slice 6)        +28.9 (slice 3)
+middle    +31.4 (slice 7)       +0.3 (slice 2)
+south     +119.0 (slice 3)      +10.3 (slice 0)
+link      +562.5 (slice 4)      +6.2 (slice 0)
 ========  ====================  ====================
 
 The capture and middle stages of the northern rows (slices 6 and 7) take
@@ -840,6 +840,17 @@ with rungs like a row's. Each group that holds port registers then takes
 the rung and tap size that keep its middle nearest the mean register arrival
 at both the slow and the fast corner, since sign-off holds port registers
 within 5% of the period of that mean at every corner.
+
+The tree stage sets the groups from estimated wires, and once routed they
+move by up to 90 ps: the trunk's wide M7 wires are not in the estimate, and
+every clock net is estimated with M5 values above what the routed nets
+extract. The routed repair therefore moves each group back towards the mean
+by threshold flavours of its clock cells, from the extracted parasitics, and
+keeps only moves that cost no path its slack (run cluster-e6). Sign-off then
+finds every port register within 34.4 ps of the mean at every corner (run
+cluster-s7). The flat design reads 120.0 ps of skew at the slow corner
+(117.5 ps at the fast one) and 723.4 ps of insertion (run flat-6): the budget
+above is not yet met.
 
 8. Power grid
 =============

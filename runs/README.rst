@@ -581,6 +581,15 @@ was not produced by that run.
      - --
      - --
      - ``cluster_seventh_pass.rst`` (groups to the mean with the slack guard, skew repair of the last paths)
+   * - cluster-s7
+     - sign-off (whole run)
+     - +1.3
+     - 0
+     - +0.3 (FF)
+     - --
+     - 0 judged
+     - 250,701 die
+     - ``cluster_seventh_pass.rst`` (every check passed; FAIL on the two stale pending rows and the record's hold figure, since renewed)
    * - flat-6
      - flat timing
      - +1.3

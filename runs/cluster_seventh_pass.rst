@@ -252,3 +252,85 @@ with the rest, which cost that path what its capture group gained. In
 cluster-e6, 41 groups moved by 472 swaps, 64 path cells took SLVT, one
 capture group moved later for setup (TNS -8.4 to 0) and two earlier for hold
 (TNS -12.5 to 0).
+
+6. Sign-off cluster-s7 and flat timing flat-6
+=============================================
+
+``signoff run signoff/wdec_cluster.toml`` (version 1.6d) on cluster-e6
+passed every check: routing, DRC (258 rules, 0 markers), LVS, IR, grid,
+electrical, slack, clocks and the rest. It ended SIGNOFF FAIL only on the
+pending rows of slack and clocks, under which nothing failed any more, and
+on the record's hold figure (-32.8 ps recorded from cluster-s6). The rows
+were removed and the record renewed with ``--only slack --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cluster-s6
+     - cluster-s7
+   * - setup, SS
+     - +5.8 ps
+     - +1.3 ps
+   * - hold, FF and TT
+     - -32.8 ps, -10.6 ps
+     - +0.3 ps, +4.4 ps
+   * - port registers from the mean, SS / TT / FF
+     - 38.9 / 63.4 / 85.8 ps
+     - 28.8 / 32.9 / 34.4 ps
+   * - mean register arrival, SS / TT / FF
+     - 616.5 / 495.9 / 429.3 ps
+     - 597.6 / 487.0 / 427.0 ps
+   * - slew, SS
+     - 313.9 ps
+     - 319.4 ps (limit 320)
+   * - clock-pin slew, TT
+     - 49.7 ps
+     - 48.0 ps
+   * - static drop, VDD / VSS
+     - 1.82% / 1.86%
+     - 1.82% / 1.86%
+   * - placed cells
+     - 42,721
+     - 41,620
+   * - power, workload at TT
+     - 692.0 mW
+     - 692.6 mW
+
+The margins are thin: setup, hold and slew each pass by less than 2 ps.
+
+``make flat_timing`` on cluster-e6 and slice-e3 (flat-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flat-5
+     - flat-6
+   * - func setup (SS) / hold (FF)
+     - +5.8 / -35.2 ps
+     - +1.3 / +0.2 ps
+   * - shift setup (SS) / hold (FF)
+     - +90.6 / -31.5 ps
+     - +17.6 / +0.2 ps
+   * - skew over every register and SRAM clock pin, SS / FF
+     - 126.7 / 193.1 ps
+     - 120.0 / 117.5 ps
+   * - insertion, SS
+     - 740.5 ps
+     - 723.4 ps
+   * - slice clock pins, SS
+     - 449.9 to 456.1 ps
+     - 414.5 to 438.9 ps
+
+The link segment registers no longer run early at FF, so the ``wl_data``
+outputs meet hold flat. The skew at FF fell from 193.1 to 117.5 ps, since
+the strips now keep their place against the mean across corners. The
+budget of 100 ps and 600 ps is still missed: the trunk takes over 400 ps to
+the slice pins against 290, and the slice adds 201 to 297 ps.
+
+Other runs on cluster-e6: ``make cluster_scan_shift`` passed (17 chains,
+91,844 flops); ``make cluster_idle_power`` read 5.06% of full load (spine
+10.90%); ``make handoff`` wrote 26 views and its check passed;
+``scripts/cell_shares.tcl`` read hold buffers at 7.23% of the spine's cell
+area and SLVT at 17.08% of its cells; the floorplan check passed.

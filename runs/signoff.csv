@@ -11,11 +11,11 @@ wdec_cluster,core_area_um2,248520
 wdec_cluster,die_area_um2,250701
 wdec_cluster,excepted_endpoints,316
 wdec_cluster,exceptions,7
-wdec_cluster,hold_slack_ns,-0.032771
+wdec_cluster,hold_slack_ns,0.000262
 wdec_cluster,max_delays_ns,0.909
 wdec_cluster,period_ns,0.909
 wdec_cluster,power_mw,692.032
-wdec_cluster,setup_slack_ns,0.005801
+wdec_cluster,setup_slack_ns,0.001297
 wdec_cluster,synth_cells,26634
 wdec_cluster,timed_endpoints,49112
 wdec_cluster,wire_length_um,987805
