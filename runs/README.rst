@@ -590,6 +590,15 @@ was not produced by that run.
      - 0 judged
      - 250,701 die
      - ``cluster_seventh_pass.rst`` (every check passed; FAIL on the two stale pending rows and the record's hold figure, since renewed)
+   * - slice-s9, cluster-s8
+     - sign-off (``make signoff``)
+     - +33.6, +1.3
+     - 0
+     - +0.25, +0.3 (FF)
+     - --
+     - 0 judged
+     - --
+     - ``cluster_seventh_pass.rst`` (SIGNOFF PASS at both levels, 29 and 30 checks, in one ``make signoff``)
    * - flat-6
      - flat timing
      - +1.3

@@ -334,3 +334,18 @@ Other runs on cluster-e6: ``make cluster_scan_shift`` passed (17 chains,
 10.90%); ``make handoff`` wrote 26 views and its check passed;
 ``scripts/cell_shares.tcl`` read hold buffers at 7.23% of the spine's cell
 area and SLVT at 17.08% of its cells; the floorplan check passed.
+
+7. One ``make signoff`` on the layouts of record
+================================================
+
+With the pending rows removed and the record renewed, ``make signoff``
+(``scripts/signoff.sh``, ``THREADS=8``) was run on slice-e3 and cluster-e6.
+The build steps found every stage current and rebuilt nothing. The slice's
+sign-off (slice-s9) ended SIGNOFF PASS with 29 checks (setup +33.6 ps, hold
++0.25 ps), the cluster's (cluster-s8) SIGNOFF PASS with 30 checks (setup
++1.3 ps, hold +0.3 ps, every figure within 2% of the record). The project's
+own steps: floorplan checks, cell shares, scan shift, X-check, bench and
+the slice's idle power passed; ``make flat_timing`` failed, as listed on the pending list, on its
+clock targets alone (skew 120.0 ps and insertion 723.4 ps against 100 and
+600), while its setup and hold passed in both modes.
+The script ended ``signoff: 12 passed, 1 failed``.
