@@ -41,7 +41,8 @@ ps at FF, port registers within 34.4 ps of the mean against 45.45, slew
 failed only on two pending rows left without a miss and on the record's hold
 figure; both were then renewed. One `make signoff` on these layouts then
 ended SIGNOFF PASS at both levels (slice-s9, 29 checks; cluster-s8, 30
-checks). The margins are thin. The flat clock still
+checks); of its 13 steps only `make flat_timing` failed, on the flat clock
+targets. The margins are thin. The flat clock still
 misses its budget (flat-6: 120.0 ps of skew and 723.4 ps of insertion
 against 100 and 600), and stays on the pending list with its cause. Release
 1.0 (tag `v1.0`) handed off the earlier layouts slice-e3 and cluster-e2;
