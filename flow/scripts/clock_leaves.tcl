@@ -120,3 +120,55 @@ proc split_long_leaves {max_span_um} {
     puts "cts: $split_count long leaf nets split"
     global_connect
 }
+
+# The builder leaves a few registers on a net that also drives the next
+# buffer level, so that they arrive a level early. The slice gate's enable
+# register was the slice's earliest sink that way, 45 ps before the mean
+# (slice-r9). Each such net's registers get a leaf buffer of their own, a
+# copy of one of the net's buffers, at their centre.
+proc buffer_branch_registers {} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { continue }
+        if {![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} { continue }
+        set buffer_master ""
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]] && ![string match clkload* [$inst getName]]} {
+                set buffer_master $master
+            } elseif {[string match SDF* [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffer_master eq "" || ![llength $registers]} { continue }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name "[$net getName]_leaf"
+        set leaf [odb::dbInst_create $block $buffer_master $name]
+        $leaf setLocation [expr {int($sum_x / [llength $registers])}] [expr {int($sum_y / [llength $registers])}]
+        $leaf setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block "${name}_clk"]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        incr count
+        puts "cts: [llength $registers] registers of [$net getName] moved to a leaf buffer of their own"
+    }
+    puts "cts: $count branch nets gave their registers a leaf buffer"
+    global_connect
+}

@@ -14,29 +14,24 @@ estimate_parasitics -placement
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts SRAMs on a macro tree of their own, clocked well
-# before the flops. Each SRAM clock pin is taken off its net here and hung,
-# once the tree is built, on the leaf net of the same gate whose buffer is
-# nearest the pin, so that SRAMs and flops settle at the same insertion
-# delay. Hung on the nearest flop's leaf instead, an SRAM sat up to 40 um
-# from its leaf buffer and arrived 20 ps after the registers.
-set sram_clocks {}
+# before the flops. Hung afterwards on the nearest leaf net of their gate,
+# four SRAMs sat 46 to 73 um from its buffer and arrived last, 297 ps after
+# the pin against a mean of 246 ps (slice-r9). Each SRAM clock pin is taken
+# off its gate here and gets a copy of that gate beside it below.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
     set clock_pin [$inst findITerm clk]
     set net [$clock_pin getNet]
     if {$net eq "NULL"} { continue }
-    set flops {}
-    foreach sink [$net getITerms] {
-        set flop [$sink getInst]
-        if {[string match SDF* [[$flop getMaster] getName]]} { lappend flops [$flop getName] }
-    }
-    if {![llength $flops]} {
-        error "cts: no flop shares the clock net [$net getName] of [$inst getName]"
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] does not come from a clock gate"
     }
     $clock_pin disconnect
-    lappend sram_clocks [$inst getName] $flops
+    lappend sram_gates [$inst getName] [[$driver getInst] getName]
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [expr {[llength $sram_gates] / 2}] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
 # Clock gates by region
@@ -47,6 +42,32 @@ puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tre
 # or two buffer levels deep. Gates and clock buffers are SLVT.
 source [file join [file dirname [info script]] clock_gates.tcl]
 clone_gates_by_region 6 6 32 ICGx2_ASAP7_75t_SL
+
+# A gate copy beside each SRAM clock pin, which the builder balances with
+# the other gates. The copies are ICGx4: an ICGx2 driving the 25 fF SRAM
+# clock pin alone gave 68 to 70 ps of slew at TT, against 60.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+if {$sram_gate_master eq "NULL"} { error "cts: no ICGx4_ASAP7_75t_SL in the libraries" }
+set copy_index 0
+foreach {sram gate} $sram_gates {
+    incr copy_index
+    set clock_pin [[$block findInst $sram] findITerm clk]
+    lassign [$clock_pin getAvgXY] found sram_x sram_y
+    if {!$found} { error "cts: no shape on the clock pin of $sram" }
+    set original [$block findInst $gate]
+    set copy [odb::dbInst_create $block $sram_gate_master "${gate}_sram$copy_index"]
+    set net  [odb::dbNet_create $block "[$copy getName]_gclk"]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    $clock_pin connect $net
+    $copy setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
+    $copy setPlacementStatus PLACED
+    puts "cts: $sram clocked by its own copy of $gate"
+}
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -62,33 +83,6 @@ clock_tree_synthesis \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 40 \
     -balance_levels
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
-# ----------------------------------------------------------------------------
-foreach {sram flops} $sram_clocks {
-    set clock_pin [[$block findInst $sram] findITerm clk]
-    lassign [$clock_pin getAvgXY] found sram_x sram_y
-    if {!$found} {
-        error "cts: no shape on the clock pin of $sram"
-    }
-    set leaves {}
-    foreach flop $flops {
-        dict set leaves [[[$block findInst $flop] findITerm CLK] getNet] 1
-    }
-    set nearest ""
-    set best 1e18
-    foreach leaf [dict keys $leaves] {
-        lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
-    $clock_pin connect $nearest
-    puts [format "cts: %s clocked from %s, %.1f um from its buffer" $sram [$nearest getName] [expr {$best / $dbu}]]
-}
 
 # ----------------------------------------------------------------------------
 # Root buffer at the clock pin
@@ -118,6 +112,7 @@ global_connect
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] clock_leaves.tcl]
 split_long_leaves 45.0
+buffer_branch_registers
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

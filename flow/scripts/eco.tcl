@@ -12,7 +12,9 @@
 #      corner (about 54 ps at TT) take SLVT,
 #   2. the cells of paths that miss setup take SLVT,
 #   3. the buffers of input paths (data and rst_n) whose hold slack at FF is
-#      under 4 ps take RVT.
+#      under 4 ps take RVT,
+#   4. the launching register of a path under 1 ps of hold slack at FF
+#      takes a slower flavour where its setup allows.
 # The extraction runs in a session of its own (extract_spef.tcl), since it
 # rewrites the wires of the database that it reads.
 # A repair that inserted and resized cells was tried first: its incremental
@@ -54,6 +56,7 @@ faster_slow_leaves 75.0
 faster_failing_paths 2.0 6
 # rst_n too: slice-s4 missed hold by 5.0 ps at FF on its first register.
 slower_input_paths [concat $data_inputs rst_n] 4.0
+slower_hold_launches 1.0 20.0
 
 puts "eco: after the repair (same parasitics)"
 report_worst_slack -max

@@ -189,3 +189,37 @@ proc faster_failing_paths {margin_ps max_rounds} {
     puts "eco: $swapped cells to SLVT for setup"
     return $swapped
 }
+
+# Hold on a path with no buffer to slow, such as a scan connection from one
+# register's output straight to the next one's SI, is met by the launching
+# register: it takes the next slower flavour (SLVT to LVT, LVT to RVT), and
+# keeps it only while its own outputs keep the setup guard at the slow
+# corner. slice-e4 missed hold by 0.43 ps at FF on such a connection.
+proc slower_hold_launches {margin_ps setup_guard_ps} {
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+        set start [get_property [lindex [get_property $path points] 0] pin]
+        set cell [get_cells -quiet -of_objects $start]
+        if {$cell eq ""} { continue }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { continue }
+        set old [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(L|SL)$} $old -> flavour]} { continue }
+        if {![swap_flavour $inst [dict get {SL L L R} $flavour]]} { continue }
+        set setup 1e9
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+        }
+        if {$setup < $setup_guard_ps} {
+            swap_flavour $inst $flavour
+            continue
+        }
+        incr swapped
+        puts [format "eco: %s to a slower flavour for hold (setup %.1f ps after)" [$inst getName] $setup]
+    }
+    puts "eco: $swapped launching registers to a slower flavour for hold"
+    return $swapped
+}
