@@ -64,8 +64,8 @@ cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $
 cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
 cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
 cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl flow/scripts/clock_leaves.tcl $(CLUSTER_COMMON)
-cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl flow/scripts/cluster_rc.tcl $(CLUSTER_COMMON)
-cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl flow/scripts/clock_trunk.tcl flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl $(CLUSTER_COMMON)
+cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl flow/scripts/cluster_rc.tcl flow/scripts/clock_trunk.tcl $(CLUSTER_COMMON)
+cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl $(CLUSTER_COMMON)
 cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/cluster_eco.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl \
                               flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl constraints/wdec_cluster_eco.sdc $(CLUSTER_COMMON)
 cluster_inputs_final        = $(CLUSTER_DIR)/eco.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
@@ -100,7 +100,7 @@ $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
 $(CLUSTER_DIR)/eco.stamp:          $(CLUSTER_DIR)/route.stamp
 $(CLUSTER_DIR)/final.stamp:        $(CLUSTER_DIR)/eco.stamp
-$(CLUSTER_DIR)/gds.stamp:          $(CLUSTER_DIR)/final.stamp
+$(CLUSTER_DIR)/gds.stamp:          $(CLUSTER_DIR)/final.stamp $(SLICE_DIR)/final.gds
 
 $(CLUSTER_DIR)/scan.odb:      $(CLUSTER_DIR)/synth.v
 $(CLUSTER_DIR)/floorplan.odb: $(CLUSTER_DIR)/scan.odb

@@ -28,3 +28,14 @@ proc assign_trunk_rule {nets} {
     foreach net $nets { $net setNonDefaultRule $rule }
     puts "trunk: [llength $nets] nets on the wide rule"
 }
+
+# Nets of the slice H-tree from the root buffer to the row leaves
+proc trunk_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match slice_clk_* [$net getName]] && ![string match *_leaf_clk [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}

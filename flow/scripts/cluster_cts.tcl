@@ -533,18 +533,41 @@ proc size_taps {target} {
     return $sized
 }
 
+# A rung drives every tap on it. On cluster-c12 the north row's first
+# rung carried 29 taps (60 fF) and took 109 ps where a rung takes about 26,
+# so its groups came 45 ps late or, one rung earlier, 70 ps early. A rung with more than four taps takes an SLVT
+# BUFx8, and one with more than eight a BUFx16f.
+proc size_rungs {} {
+    set sized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spine_clk_row[0-9]+_rung[0-9]+$} [$inst getName]]} continue
+        set taps 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match spine_clk_tap_* [[$iterm getInst] getName]]} { incr taps }
+        }
+        set master [expr {$taps > 8 ? "BUFx16f_ASAP7_75t_SL" : $taps > 4 ? "BUFx8_ASAP7_75t_SL" : $::ladder_cell}]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr sized
+        }
+    }
+    return $sized
+}
+
 set target [expr {[mean_arrival $slice_clock_pins] + $internal_middle}]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set moved [choose_rungs $target]
+    set sized [size_rungs]
     estimate_parasitics -placement
-    puts [format "cts: rung pass %d, %d taps moved, target %.1f ps" $pass $moved $target]
+        puts [format "cts: rung pass %d, %d taps moved, %d rungs sized, target %.1f ps" $pass $moved $sized $target]
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
     set sized [size_taps $target]
     estimate_parasitics -placement
-    set moved [choose_rungs $target]
+        set moved [choose_rungs $target]
+    size_rungs
     estimate_parasitics -placement
-    puts [format "cts: size pass %d, %d taps sized, %d moved" $pass $sized $moved]
+        puts [format "cts: size pass %d, %d taps sized, %d moved" $pass $sized $moved]
 }
 
 # ----------------------------------------------------------------------------
@@ -642,8 +665,9 @@ set port_group_names [port_groups]
 puts "cts: [llength $port_group_names] groups hold port registers"
 for {set pass 1} {$pass <= 3} {incr pass} {
     set changed [balance_port_groups $port_group_names]
+    size_rungs
     estimate_parasitics -placement
-    puts "cts: port pass $pass, $changed groups changed"
+        puts "cts: port pass $pass, $changed groups changed"
 }
 
 # ----------------------------------------------------------------------------

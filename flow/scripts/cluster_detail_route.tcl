@@ -13,21 +13,8 @@ file mkdir $reports
 # Detailed routing
 # ----------------------------------------------------------------------------
 # open_stage set the signal layers to M2 up to TOP_LAYER, so that no signal
-# wire reaches the M8 and M9 power mesh.
-#
-# The slice H-tree's trunk takes its wide wires on M7 here, after global
-# routing: with the rule set before it, global routing overflowed without
-# end. By the fitted wire values, 150 um of trunk with its SLVT repeater
-# takes about 0.25 ps/um in the wide wire against 0.45 in the narrow one. The leaf nets to the slice pins
-# run between the supply straps on M6 and keep the default width.
-source [file join [file dirname [info script]] clock_trunk.tcl]
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[string match slice_clk_* [$net getName]] && ![string match *_leaf_clk [$net getName]]} {
-        lappend trunk_nets $net
-    }
-}
-assign_trunk_rule $trunk_nets
+# wire reaches the M8 and M9 power mesh. The trunk nets carry their wide M7
+# rule from global routing (cluster_route.tcl).
 detailed_route \
     -output_drc $reports/route_drc.rpt \
     -droute_end_iter 64 \

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] views.tcl]
 open_stage cts
 source [file join [file dirname [info script]] cluster_rc.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -16,6 +17,17 @@ file mkdir $reports
 # Signals use M2 to M7 (set in open_stage). M8 and M9 carry power only, and
 # over the slices only M6 and M7 are free, since the abstract blocks the
 # slice's own layers whole.
+#
+# The slice H-tree's trunk nets take their wide M7 rule before global
+# routing, so that any part that the router puts on M7 is wide. The router
+# puts the vertical trunk on M5 and its short horizontal parts on M4
+# (cluster-g3). Holding the trunk to M6 and M7 took the clock layers of
+# every net in the clock network, tap and ladder nets included, and
+# overflowed; with the clock stopped at the spine's taps for the pass, the
+# wide rule failed with GRT-0229 and the minimum-width trunk still
+# overflowed after 30 iterations, as did a wide rule on M4 and M5
+# (cluster-g4 to cluster-g6).
+assign_trunk_rule [trunk_nets]
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 global_route \
     -congestion_iterations 30 \
