@@ -802,35 +802,48 @@ The north slice row lies about 765 um from the clock pin, so the top half of
 the budget needs about 0.33 ps/um over the trunk. With the wire values fitted
 to the cluster's extraction, a 150 um segment of M7 with an SLVT BUFx16f
 repeater takes about 0.45 ps/um in a minimum-width wire and about 0.25 ps/um
-in a wire 0.16 um wide, so the trunk takes wide wires on M7, applied before
-detailed routing. Global routing chooses the trunk's layers: holding the
-clock nets to M6 and M7 there held every leaf net of the spine to them too,
-and routing overflowed.
+in a wire 0.16 um wide. The trunk nets carry a wide rule on M7 from global
+routing on, but the router puts the vertical trunk on M5 and its horizontal
+parts on M4, at minimum width, where it takes about 0.5 ps/um. Holding the
+trunk to M6 and M7, or widening it on M5, overflowed global routing, because
+the trunk runs over the middle of the spine, where M5 carries the
+collection's wires. A wide trunk therefore needs a clock channel reserved in
+the supply grid over the spine's middle, or a wider spine. Neither is built
+yet, so the top half of the budget is missed.
 
 Inside a slice the clock pin drives an SLVT buffer at the pin and a tree of
 SLVT buffers. Each gate is copied once for every region of about 21 x 32 um
 that holds at least 32 of its registers, and the copies sit at the centre of
-their registers, so every gated tree is one or two buffer levels deep. The
-tree builder balances the ungated branch and the shallow gated ones with
-chains of delay buffers. These chains are then shortened until every branch
-sits at the mean register arrival, and the ungated branch 10 ps before it,
-because it holds the port registers and their input hold. The SRAM clock pins
-are taken off the tree during its build and hung on the leaf net of their
-own gate whose buffer is nearest the pin. The spine's register groups are
-balanced to the slice pin arrival plus the slice's own insertion, so that
-spine-to-slice paths and the port budgets see no offset.
+their registers, so every gated tree is one or two buffer levels deep. Each
+SRAM clock pin has an ICGx4 copy of its own gate beside it, which the tree
+builder balances with the other gates. Hung on the nearest leaf net of
+their gate, four SRAMs sat 46 to 73 um from its buffer and arrived last (run
+slice-r9), and an ICGx2 alone on the 25 fF clock pin gave 70 ps of slew at
+TT (run slice-r10). Registers that the
+builder leaves on a net that also drives buffers get a leaf buffer of their
+own. The tree builder balances the ungated branch and the shallow gated
+ones with chains of delay buffers. These chains are then shortened until
+every branch sits at the mean register arrival, and the ungated branch 10 ps
+before it, because it holds the port registers and their input hold. The
+spine's register groups are balanced to the slice pin arrival plus the
+slice's own insertion, so that spine-to-slice paths and the port budgets see
+no offset.
 
 Each spine gate has a tap of its own on the ladder of its nearest row, with a
 repeater beside the gate once the tree builder has placed it, and a copy of a
 gate that the builder makes for registers far from the rest becomes a group
-of its own. The south strip, which holds the link segment registers, has a
+of its own. Every rung drives the taps on it, so a rung with more
+than four taps is an SLVT BUFx8 and one with more than eight a BUFx16f. Left
+as LVT BUFx4, the first rung of the north row once carried 29 taps and took
+109 ps where a rung takes about 26, and its groups could sit only 45 ps late
+or 70 ps early. The south strip, which holds the link segment registers, has a
 ladder started at the root buffer beside it, since the first row's leaf
 arrives too late for it. The north strip's groups hang on the last row's
 ladder.
 
 Cell delay shrinks more from the slow to the fast corner than wire delay
 does. A row's ladder starts from the H-tree, whose buffers sit 150 um apart
-on wide wire, and the mean register's arrival keeps about 0.70 of its slow
+with about half their stage delay in the wire, and the mean register's arrival keeps about 0.70 of its slow
 value at the fast corner. A strip ladder of LVT rungs side by side keeps only
 0.51, and the link segment registers then came 60 ps earlier against the
 mean at the fast corner than at the slow one (run cluster-s6). The strip's
@@ -842,15 +855,16 @@ at both the slow and the fast corner, since sign-off holds port registers
 within 5% of the period of that mean at every corner.
 
 The tree stage sets the groups from estimated wires, and once routed they
-move by up to 90 ps: the trunk's wide M7 wires are not in the estimate, and
-every clock net is estimated with M5 values above what the routed nets
-extract. The routed repair therefore moves each group back towards the mean
-by threshold flavours of its clock cells, from the extracted parasitics, and
-keeps only moves that cost no path its slack (run cluster-e6). Sign-off then
-finds every port register within 34.4 ps of the mean at every corner (run
-cluster-s7). The flat design reads 120.0 ps of skew at the slow corner
-(117.5 ps at the fast one) and 723.4 ps of insertion (run flat-6): the budget
-above is not yet met.
+moved by up to 90 ps on cluster-r7, since every clock net is estimated with
+M5 values above what the routed nets extract. The routed repair therefore
+moves each group back towards the mean by threshold flavours of its clock
+cells, from the extracted parasitics, and keeps only moves that cost no path
+its slack (run cluster-e6). With the rungs sized for their taps, the tree
+stage estimates the flat spread at 56.0 ps (run cluster-c14, against
+100.8 ps on cluster-r6). The last routed and signed-off flat design read
+120.0 ps of skew at the slow corner and 723.4 ps of insertion (run flat-6).
+The budget above is not yet met: the trunk reaches the slice pins about
+450 ps after ``core_clk`` against 290 ps.
 
 8. Power grid
 =============

@@ -608,3 +608,120 @@ was not produced by that run.
      - --
      - --
      - ``cluster_seventh_pass.rst`` (skew 120.0 ps, insertion 723.4 ps; shift +17.6 ps setup)
+   * - slice-c5
+     - clock tree
+     - +36.8
+     - 0
+     - -12.3
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (ICGx2 copy beside each SRAM; 231.9 to 269.0 ps, spread 37.2 ps, estimated)
+   * - slice-r10
+     - detailed route
+     - +15.1 (global route)
+     - 0
+     - -7.7 (global route)
+     - 0
+     - 0
+     - --
+     - ``clock_closure.rst`` (224.9 to 272.0 ps extracted; SRAM clock-pin slew 68 to 70 ps at TT)
+   * - slice-e4
+     - routed repair (not kept)
+     - +35.2
+     - 0
+     - -0.43
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (hold on a scan connection with no buffer)
+   * - slice-c6
+     - clock tree
+     - +36.3
+     - 0
+     - -12.2
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (ICGx4 copies; 231.9 to 272.9 ps, spread 41.0 ps, estimated)
+   * - slice-r11
+     - detailed route
+     - +14.9 (global route)
+     - 0
+     - -1.1 (global route)
+     - 0
+     - 0
+     - --
+     - ``clock_closure.rst`` (ICGx4 copies; 225.2 to 273.1 ps extracted, spread 47.9 ps)
+   * - slice-e5
+     - routed repair
+     - +32.0
+     - 0
+     - +5.3
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (no swap needed)
+   * - slice-s10
+     - sign-off (whole run)
+     - +33.2
+     - 0
+     - +5.3 (FF)
+     - --
+     - 0 judged
+     - 25,368 die
+     - ``clock_closure.rst`` (SIGNOFF PASS, 28 checks; record renewed)
+   * - cluster-c12
+     - clock tree (scratch)
+     - -188.7
+     - --
+     - -477.1
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (trunk estimated as wide M7: slice pins 262.0 to 263.5 ps; spine groups 404.0 to 537.5 ps, one rung with 29 taps)
+   * - cluster-g2
+     - global route (scratch)
+     - --
+     - --
+     - --
+     - GRT-0229
+     - --
+     - --
+     - ``clock_closure.rst`` (trunk held to M6 and M7, other clock nets as signals)
+   * - cluster-g3
+     - global route (scratch)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - ``clock_closure.rst`` (wide rule on M7 from global routing: trunk on M5 and M4, minimum width)
+   * - cluster-c13
+     - clock tree (scratch)
+     - +112.4
+     - --
+     - -26.7
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (rungs sized for their taps: spine groups 453.0 to 491.6 ps, flat estimate 53.2 ps)
+   * - cluster-g4 to cluster-g8
+     - global route (scratch)
+     - --
+     - --
+     - --
+     - GRT-0229; overflow; 9; 9; 0
+     - --
+     - --
+     - ``clock_closure.rst`` (clock stopped at the taps with and without the rule, wide M4 to M7, wide M5 and M7, control)
+   * - cluster-c14
+     - clock tree
+     - +11.3
+     - --
+     - +7.5
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (on slice-e5: slice pins 463.3 to 465.3 ps, flat estimate 654.3 to 710.3 ps)
