@@ -725,3 +725,21 @@ was not produced by that run.
      - --
      - --
      - ``clock_closure.rst`` (on slice-e5: slice pins 463.3 to 465.3 ps, flat estimate 654.3 to 710.3 ps)
+   * - cluster-r8
+     - detailed route
+     - +8.5 (global route); -105.4 extracted
+     - -2,687.7 extracted
+     - +6.4 (global route); -45.4 extracted
+     - 0
+     - 0
+     - --
+     - ``clock_closure.rst`` (tree of cluster-c14; slice pins 457.3 to 479.2 ps routed; south strip groups up to 75.9 ps after their estimate)
+   * - cluster-e7
+     - routed repair (not of record)
+     - +2.2
+     - 0
+     - -35.4
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (link segment groups 25 to 40 ps late; hold TNS -4,944.5 ps)

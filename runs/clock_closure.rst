@@ -192,8 +192,56 @@ iterations, and after its repair at +8.5 ps of setup and +6.4 ps of hold
 (7 hold buffers), though its incremental pass reported congestion at one
 gcell (``net22947``, capacity 0 on a horizontal edge).
 
-Detailed routing of cluster-r8 was running when this section was written, so
-no routed or extracted cluster figure of this pass is given here.
+Detailed routing took about 95 minutes to 0 violations (peak 23.3 GB). Routed and
+extracted, the flow's two-corner view read -105.4 ps of setup and -45.4 ps
+of hold (TNS -2,687.7 ps of setup), against -101.1 ps and -15.1 ps on
+cluster-r7.
+
+Trunk, read stage by stage from the routed database and its extraction
+at SS (``scripts/clock_trunk_report.tcl``, layers from the guides):
+
+::
+
+   net                            cell_ps  wire_ps  layers (um)
+   slice_clk_root_clk                24.9     52.9  M4 82, M5 162
+   slice_clk_trunk_1_clk             33.8     43.4  M5 149
+   slice_clk_trunk_2_clk             32.0     31.6  M5 149
+   slice_clk_trunk_3_clk             32.6     31.9  M5 209
+   slice_clk_north_1_clk             30.0     39.7  M5 104
+   slice_clk_north_2_clk             34.6     28.2  M5 209
+   slice_clk_north_south_1_clk       29.5      0.8  M4 13
+   slice_clk_north_south_leaf_clk    21.0      2.4  M4 31
+   spine_clk_strip_trunk1_clk        27.8     64.1  M4 152
+   spine_clk_strip_trunk2_clk        34.8     58.5  M4 154
+   spine_clk_strip_trunk3_clk        36.1     48.5  M6 150
+   spine_clk_strip_trunk4_clk        34.6     62.5  M6 145
+
+To the north row the trunk takes 238 ps in eight BUFx16f stages and 231 ps
+in minimum-width wire, and the slice pins read 457.3 to 479.2 ps (21.9 ps
+apart). Even with no wire delay at all, the eight stages would leave 52 ps
+of the 290 ps budget, so the budget needs both a wide wire and fewer,
+longer stages on it. Every trunk net carries the wide rule, on M7, which
+the router does not use.
+
+Each spine group was read at SS at the tree stage (placement estimate) and
+routed (extraction), with ``scripts/clock_groups_report.tcl``. The routed
+arrival came 17.0 ps later than the estimate on average, from 17.8 ps
+earlier to 75.9 ps later, a spread of 93.7 ps over 97 groups and slice
+pins, where cluster-r7 moved its groups by up to 90 ps. The 21 groups that
+came more than 40 ps late are the south strip's: link segments, the
+collection's south and middle stages. The strip's ladder starts with five
+trunk rungs set alternately 75 um either side of the spine's middle, so
+each hop is a 150 um horizontal wire, which the router put on minimum-width
+M4 or M6 and which takes 49 to 64 ps of wire delay, far above the M5
+values of the estimate. So the estimate is no better than on cluster-r7,
+and this time its error falls on the port registers of the link segments.
+
+The routed repair (cluster-e7) moved 51 groups by 562 flavour swaps, put
+28 clock buffers and 53 path cells on SLVT and 51 hold-path buffers on
+RVT, and ended at +2.2 ps of setup and -35.4 ps of hold (hold TNS
+-4,944.5 ps). The link segments' groups stayed 25 to 40 ps late against
+the mean at SS and FF, and the ungated bands up to 24 ps early at FF.
+cluster-e7 therefore misses hold, and it is not a layout of record.
 
 6. Not checked
 ==============
@@ -204,4 +252,6 @@ no routed or extracted cluster figure of this pass is given here.
 * A clock channel reserved in the supply grid, or a wider spine, was not
   tried, so the wide trunk on M7 is still open.
 * The tree stage still estimates every clock net with the M5 values; a fit
-  for the clock nets' double spacing was not made.
+  for the clock nets' double spacing and for the strip's horizontal trunk
+  hops was not made.
+* The routed repair's hold misses on cluster-e7 were not read path by path.

@@ -33,12 +33,15 @@ hold +5.3 ps). Its registers and SRAMs now see the clock 225.2 to 273.1 ps
 after the pin at SS, against 201.2 to 296.7 ps before. The cluster is being
 rebuilt on it, with ladder rungs sized for their taps, which brought the
 tree stage's flat estimate from 100.8 ps (cluster-r6) to 56.0 ps
-(cluster-c14). The cluster built from this commit has not yet finished
-routing and sign-off, so the cluster figures below are still those of
-cluster-e6 (on slice-e3) and flat-6. The trunk still runs on minimum-width
-M5, where global routing puts it, and holding it to wide wire on the upper
-layers overflowed global routing (`runs/clock_closure.rst`), so the flat
-insertion target stays open. The earlier sign-off of both levels: slice-s9
+(cluster-c14). Routed (cluster-r8), the south strip's groups came up to
+76 ps later than that estimate, because the strip's ladder starts with
+150 um horizontal hops on minimum-width M4 and M6, and after the routed
+repair the cluster missed hold by 35.4 ps (cluster-e7). So the cluster
+built from this commit is not signed off, and the cluster figures below are
+still those of cluster-e6 (built on slice-e3) and flat-6. The trunk still
+runs on minimum-width M5, where global routing puts it, and holding it to
+wide wire on the upper layers overflowed global routing
+(`runs/clock_closure.rst`), so the flat insertion target stays open. The earlier sign-off of both levels: slice-s9
 and cluster-s8 in one `make signoff` on slice-e3 and cluster-e6, SIGNOFF
 PASS at both levels, with `make flat_timing` failing on the flat clock
 targets alone (flat-6: 120.0 ps of skew and 723.4 ps of insertion against
