@@ -174,9 +174,10 @@ the design was changed where the case held. Testbench runs are named by their
        with its own, so no two gates stand in series. The budget is 290 ps
        from the core_clk pin to the slice clock pins and 290 ps inside the
        slice.
-     - slice-r9 (insertion by tree level inside the slice, at most 290 ps to
-       every register and SRAM clock pin: 201.2 to 296.7 ps); flat-6
-       (insertion at most 600 ps: 723.4 ps, still missed)
+     - slice-r11 (insertion inside the slice, at most 290 ps to every
+       register and SRAM clock pin: 225.2 to 273.1 ps, met; slice-r9 read
+       201.2 to 296.7 ps); flat-6 (insertion at most 600 ps: 723.4 ps,
+       still missed)
    * - C3
      - The north strip is about 850 um from the clock pin. At 0.32 ps/um and
        a leaf stage it arrived at 312 ps (328 ps with OCV), beyond the
