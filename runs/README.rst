@@ -743,3 +743,21 @@ was not produced by that run.
      - --
      - --
      - ``clock_closure.rst`` (link segment groups 25 to 40 ps late; hold TNS -4,944.5 ps)
+   * - cluster-s9
+     - sign-off (whole run, not recorded)
+     - --
+     - --
+     - -35.4 (FF)
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (FAIL on hold at FF and TT and on slew, 329.2 ps against 320)
+   * - flat-7
+     - flat timing
+     - +1.2
+     - 0
+     - -35.4 (FF)
+     - --
+     - --
+     - --
+     - ``clock_closure.rst`` (skew 74.8 ps SS and 77.0 ps FF, met; insertion 745.2 ps)

@@ -243,7 +243,47 @@ RVT, and ended at +2.2 ps of setup and -35.4 ps of hold (hold TNS
 the mean at SS and FF, and the ungated bands up to 24 ps early at FF.
 cluster-e7 therefore misses hold, and it is not a layout of record.
 
-6. Not checked
+6. Sign-off run cluster-s9 and flat timing flat-7
+=================================================
+
+``signoff run signoff/wdec_cluster.toml -j 8`` on cluster-e7 (not
+recorded) failed slack and electrical, as far as it had run when this
+record was written (lock to corners, 21 checks passed before them):
+
+::
+
+   fail hold/func/FF   -35.4 ps, gen_collect[0].u_middle/out_data[13] QN to
+                       gen_collect[6].u_middle/out_data[108] SI; 229 of 23458 endpoints
+   fail hold/func/TT   -12.4 ps, gen_collect[0].u_middle to gen_collect[0].u_south; 55 endpoints
+   fail slew/func/SS   329.2 ps at place13328/A (at most 320), 3 pins
+
+``make flat_timing`` on cluster-e7 and slice-e5 (flat-7), func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - flat-6
+     - flat-7
+   * - setup (SS) / hold (FF)
+     - +1.3 / +0.2 ps
+     - +1.2 / -35.4 ps (229 endpoints)
+   * - skew over every register and SRAM clock pin, SS / FF
+     - 120.0 / 117.5 ps
+     - 74.8 / 77.0 ps
+   * - insertion, SS
+     - 723.4 ps
+     - 745.2 ps, at ``gen_collect[6].u_middle``
+
+The skew target of 100 ps is met for the first time at both corners, from
+the slice tree and the sized rungs, while the insertion grew with the late
+south strip. The earliest sink is a slice's ingress FIFO register (670.4 ps
+at SS), the latest a collection stage's register. The hold misses are the
+same skew seen from the other side: registers of the collection's middle
+and south stages clocked from the late south strip capture data from
+earlier groups.
+
+7. Not checked
 ==============
 
 * cluster-r7's own database was not read: the machine it was built on was

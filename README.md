@@ -87,9 +87,9 @@ figure and the run that produced it (runs are described in `runs/`).
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | cluster-s8 (`make signoff`) |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s10 |
 | Setup and hold, flat | >= 0 | func: +1.3 ps setup (SS), +0.2 ps hold (FF); shift: +17.6, +0.2 ps | flat-6, `make flat_timing` |
-| Skew, flat | <= 100 ps | 120.0 ps over all registers and SRAM clock pins (SS), 117.5 ps (FF) | flat-6 |
-| Insertion delay, flat | <= 600 ps | 723.4 ps at an SRAM clock pin (SS) | flat-6 |
-| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 414.5 to 438.9 ps | flat-6 |
+| Skew, flat | <= 100 ps | 74.8 ps over all registers and SRAM clock pins (SS), 77.0 ps (FF) on cluster-e7, which misses hold; 120.0 ps (SS) on the layouts of record | flat-7, flat-6 |
+| Insertion delay, flat | <= 600 ps | 745.2 ps (SS) on cluster-e7; 723.4 ps on the layouts of record | flat-7, flat-6 |
+| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 457.3 to 479.2 ps on cluster-r8; 414.5 to 438.9 ps on the layouts of record | cluster-r8, flat-6 |
 | Clock-pin slew at TT, slice | <= 60 ps | 27.2 ps at the registers (slice-s10); SRAM clock pins 55.2 ps at SS | slice-s10, slice-r11 |
 | Clock-pin slew at TT, cluster | <= 60 ps | 48.0 ps, passed | cluster-s7 |
 | Port-register skew, cluster | <= 45.5 ps | 28.8 ps at SS, 32.9 ps at TT, 34.4 ps at FF, passed | cluster-s7 |
