@@ -37,8 +37,9 @@ tree stage's flat estimate from 100.8 ps (cluster-r6) to 56.0 ps
 76 ps later than that estimate, because the strip's ladder starts with
 150 um horizontal hops on minimum-width M4 and M6, and after the routed
 repair the cluster missed hold by 35.4 ps (cluster-e7). So the cluster
-built from this commit is not signed off, and the cluster figures below are
-still those of cluster-e6 (built on slice-e3) and flat-6. The trunk still
+built from this commit is not signed off. The cluster figures below are
+those of cluster-e6 (built on slice-e3), and the flat rows give flat-7 on
+the rebuilt levels as well, whose skew (74.8 ps) meets the target. The trunk still
 runs on minimum-width M5, where global routing puts it, and holding it to
 wide wire on the upper layers overflowed global routing
 (`runs/clock_closure.rst`), so the flat insertion target stays open. The earlier sign-off of both levels: slice-s9
@@ -153,12 +154,15 @@ synthesis.
   or widened on M5, it overflowed global routing over the spine's middle. A
   clock channel reserved in the supply grid or a wider spine, which would
   change the floorplan and needs its own review, was not tried.
-- Flat (flat-6), setup and hold pass in both modes (func +1.3 ps and
-  +0.2 ps, shift +17.6 ps and +0.2 ps). Skew is 120.0 ps and insertion
-  723.4 ps at SS against 100 and 600 (flat-5: 126.7 and 740.5). The trunk
-  brings `core_clk` to the slice pins in 414.5 to 438.9 ps against the
-  budget's 290, and the slice adds 201 to 297 ps. Three trees missed the
-  budget in flat timing (flat-3, flat-4, flat-5), and flat-6 on the fourth.
+- Flat on the rebuilt levels (flat-7, cluster-e7 on slice-e5), the skew
+  is 74.8 ps at SS and 77.0 ps at FF, within 100, but hold fails at FF
+  (-35.4 ps, 229 endpoints) and insertion is 745.2 ps against 600. On the
+  layouts of record (flat-6) setup and hold pass and the skew is 120.0 ps.
+  The trunk brings `core_clk` to the slice pins in 457.3 to 479.2 ps
+  (cluster-r8) against the budget's 290, and the slice adds 225 to 273 ps.
+  The south strip's ladder, whose first hops are 150 um of minimum-width
+  M4 and M6, comes up to 76 ps later than its estimate, which sets both the
+  hold misses and the latest sink.
 - LANES stays at 8, because the cluster rate of 8 * LANES weights per cycle must
   reach 64. The slice is about 2.3 times the first estimate of 26,000 cells,
   mostly delay lines of the two transforms and pipeline registers, and the
