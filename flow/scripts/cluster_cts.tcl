@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] clock_trunk.tcl]
 open_stage detail
 source [file join [file dirname [info script]] cluster_rc.tcl]
 
@@ -48,8 +49,8 @@ puts "cts: [llength $slice_pins] slice clock pins, [llength $spine_sinks] spine 
 # west and east slice pins, 15 um away on either side. With LVT repeaters
 # every 150 um on the lower layers the slice pins arrived 530 ps after
 # core_clk (flat-3), about 0.5 ps/um over the 750 um to the north row. The
-# tree now has SLVT repeaters, and its trunk takes wide wires on M7 where
-# the router puts it there (clock_trunk.tcl).
+# tree now has SLVT repeaters, and its buffers stand in a lane between two
+# M7 supply straps, where its nets are routed on wide M7 (clock_trunk.tcl).
 set tree_cell    BUFx16f_ASAP7_75t_SL
 set max_segment  150.0
 set tree_buffers {}
@@ -92,7 +93,14 @@ proc branch {prefix x y net rows} {
     set half [expr {[llength $rows] / 2}]
     foreach side {south north} part [list [lrange $rows 0 [expr {$half - 1}]] [lrange $rows $half end]] {
         set centre [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
-        branch ${prefix}_$side $x $centre [run_wire ${prefix}_$side $x $y $centre $net] $part
+        # A row's leaf takes the branch net itself: a repeater at the row
+        # would stand beside the leaf with no wire between them (24 ps for
+        # nothing, lane probe).
+        if {[llength $part] == 1} {
+            branch ${prefix}_$side $x $centre $net $part
+        } else {
+            branch ${prefix}_$side $x $centre [run_wire ${prefix}_$side $x $y $centre $net] $part
+        }
     }
 }
 
@@ -109,16 +117,18 @@ if {[llength $rows] & ([llength $rows] - 1)} {
     error "cts: [llength $rows] slice rows, an H-tree needs a power of two"
 }
 set tree_x   [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+lassign [lane_centres $tree_x] lane_x strip_lane_x
+puts [format "cts: lanes at x %.3f um (H-tree) and %.3f um (south strip trunk)" $lane_x $strip_lane_x]
 set centre_y [expr {([lindex $rows 0] + [lindex $rows end]) / 2}]
 set port_box [[$block findBTerm core_clk] getBBox]
 set port_y   [expr {double([$port_box yMax]) / $dbu + 1.0}]
 
 set row_nets {}
-set slice_root [place_buffer $tree_cell slice_clk_root $tree_x $port_y $root_net]
-set trunk [run_wire slice_clk_trunk $tree_x $port_y $centre_y $slice_root]
-branch slice_clk $tree_x $centre_y $trunk $rows
+set slice_root [place_buffer $tree_cell slice_clk_root $lane_x $port_y $root_net]
+set trunk [run_wire slice_clk_trunk $lane_x $port_y $centre_y $slice_root]
+branch slice_clk $lane_x $centre_y $trunk $rows
 puts [format "cts: slice H-tree of %d buffers, trunk at x %.2f um up to %.2f um" \
-    [llength $tree_buffers] $tree_x $centre_y]
+    [llength $tree_buffers] $lane_x $centre_y]
 
 
 # ----------------------------------------------------------------------------
@@ -159,15 +169,33 @@ set rows [lsort -real $rows]
 # with trunk rungs, the H-tree's own cell 150 um apart, which stand in for the
 # H-tree up to a row leaf's input (cluster-c10 showed such rungs keep their
 # offset across corners), and goes on with rungs like a row's.
-set strip_trunk_rungs 5
+#
+# Those trunk rungs first stood 75 um either side of the spine's middle in
+# the strip, so that each hop was a 150 um horizontal wire. Routed, the
+# router put the hops on minimum-width M4 and M6 in the strip, where they
+# took 48.5 to 64.1 ps of wire delay against 39.9 to 41.3 ps in the tree
+# stage's estimate, while the H-tree's vertical M5 hops of the same length
+# took 31.6 to 43.4 ps against 40.0 to 40.2 (cluster-r8 against cluster-c14
+# at SS). Every group of the strip therefore came 64 to 76 ps later than
+# estimated, the rest within -17.8 to +20.1 ps, and the strip's registers
+# missed hold at FF by 35.4 ps (cluster-s9). The trunk rungs now run up the
+# spine beside the H-tree's trunk and back, in vertical hops of 150 um and
+# two of 75 um at the end, so that the strip's trunk is wire of the kind
+# that the estimate already matches, with about the same length of wire and
+# number of stages as before. They stand in a lane of their own, beside the
+# H-tree's, and are routed on wide M7 like it.
+set strip_trunk_heights {150 300 150 0 75}
+set strip_trunk_x $strip_lane_x
 set rungs {}
 foreach row $rows {
     set net [dict get $row_nets $row]
     set nets [list $net]
     if {$row == $strip_y} {
-        for {set step 1} {$step <= $strip_trunk_rungs} {incr step} {
-            set x [expr {$step % 2 ? $tree_x - 75 : $tree_x + 75}]
-            set net [place_buffer $tree_cell [format "spine_clk_strip_trunk%d" $step] $x $row $net]
+        set step 0
+        foreach height $strip_trunk_heights {
+            incr step
+            set net [place_buffer $tree_cell [format "spine_clk_strip_trunk%d" $step] \
+                $strip_trunk_x [expr {$row + $height}] $net]
         }
         set nets [list $net]
     }

@@ -304,7 +304,43 @@ proc skew_repair {side rounds} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Signal slew by flavour
+# ----------------------------------------------------------------------------
+# Three repair buffers of the placement stage (BUFx3, LVT) each drive 150 um
+# of wire, the repair's wire length bound, to the next one, and their sinks
+# read 322.0 to 329.2 ps of slew at SS routed (limit 320, cluster-s9). The
+# driver of any signal net whose sinks see more than max_slew_ps at the
+# slow corner takes the SLVT flavour of the same size.
+proc faster_slow_signals {max_slew_ps} {
+    set block [ord::get_db_block]
+    set swapped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} { continue }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { continue }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} { continue }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} { continue }
+            set slew [get_property $pin slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        if {$worst <= $max_slew_ps} { continue }
+        if {[swap_flavour $inst SL]} {
+            incr swapped
+            puts [format "eco: %s to SLVT (%.1f ps of slew at its sinks)" [$inst getName] $worst]
+        }
+    }
+    puts "eco: $swapped signal drivers to SLVT for slew"
+    return $swapped
+}
+
 faster_slow_leaves 75.0
+faster_slow_signals 300.0
 balance_groups
 faster_failing_paths 2.0 6
 skew_repair max 6

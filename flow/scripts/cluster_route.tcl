@@ -18,22 +18,26 @@ file mkdir $reports
 # over the slices only M6 and M7 are free, since the abstract blocks the
 # slice's own layers whole.
 #
-# The slice H-tree's trunk nets take their wide M7 rule before global
-# routing, so that any part that the router puts on M7 is wide. The router
-# puts the vertical trunk on M5 and its short horizontal parts on M4
-# (cluster-g3). Holding the trunk to M6 and M7 took the clock layers of
-# every net in the clock network, tap and ladder nets included, and
-# overflowed; with the clock stopped at the spine's taps for the pass, the
-# wide rule failed with GRT-0229 and the minimum-width trunk still
-# overflowed after 30 iterations, as did a wide rule on M4 and M5
-# (cluster-g4 to cluster-g6).
-assign_trunk_rule [trunk_nets]
+# The slice H-tree's trunk nets were given their wide M7 rule before global
+# routing, but the router put the vertical trunk on M5 and its short
+# horizontal parts on M4 (cluster-g3). Holding the trunk to M6 and M7 took
+# the clock layers of every net in the clock network, tap and ladder nets
+# included, and overflowed; with the clock stopped at the spine's taps for
+# the pass, the wide rule failed with GRT-0229 and the minimum-width trunk
+# still overflowed after 30 iterations, as did a wide rule on M4 and M5
+# (cluster-g4 to cluster-g6). The lane nets (the H-tree's and the south
+# strip's trunk) now keep M7 in their lanes to themselves: global routing
+# gets no M7 there for any net, and once it has run the lane nets' guides
+# are set in their lanes (clock_trunk.tcl).
+assign_trunk_rule [lane_nets]
+reserve_lanes
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 global_route \
     -congestion_iterations 30 \
     -allow_congestion \
     -congestion_report_file $reports/congestion.rpt \
     -verbose
+lane_guides
 
 # The constraints with the built tree are read once the parasitics are in
 # place, so that the port budgets' reference register is the one that
@@ -63,6 +67,7 @@ detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+lane_guides
 estimate_parasitics -global_routing
 
 report_worst_slack -max
