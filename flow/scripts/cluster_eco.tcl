@@ -11,7 +11,11 @@
 #      corner take SLVT,
 #   2. the cells of paths that miss setup take SLVT,
 #   3. the buffers of paths short of hold at FF take RVT, where their setup
-#      slack allows it.
+#      slack allows it,
+#   4. the launching registers of paths still short of hold take the next
+#      slower flavour, where their setup slack allows it,
+#   5. a group that captures an input path with little setup moves later
+#      by a slower flavour, for the input budgets seen flat.
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
@@ -339,13 +343,114 @@ proc faster_slow_signals {max_slew_ps} {
     return $swapped
 }
 
+# Hold on a path with no buffer to slow, such as a scan hop from one
+# register's QN straight to the next one's SI, is met by the launching
+# register taking the next slower flavour while its outputs keep the setup
+# guard (as slower_hold_launches does in the slice's repair). The launching
+# registers are collected before any swap: a path found before a swap is not
+# valid after it, and reading one crashed the timer. On the lane build's
+# routed repair one scan hop was left 5.36 ps short of hold at FF with its
+# capture register's setup 700 ps clear.
+proc slower_hold_starts {margin_ps setup_guard_ps} {
+    set starts {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin_ps -sort_by_slack] {
+        set cell [get_cells -quiet -of_objects [get_property [lindex [get_property $path points] 0] pin]]
+        if {$cell ne "" && [get_full_name $cell] ni $starts} { lappend starts [get_full_name $cell] }
+    }
+    set swapped 0
+    foreach name $starts {
+        set cell [get_cells $name]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { continue }
+        if {![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> flavour]} { continue }
+        if {![swap_flavour $inst [dict get {SL L L R} $flavour]]} { continue }
+        set setup 1e9
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+        }
+        if {$setup < $setup_guard_ps} {
+            swap_flavour $inst $flavour
+            continue
+        }
+        incr swapped
+        puts [format "eco: %s to a slower flavour for hold (setup %.1f ps after)" $name $setup]
+    }
+    puts "eco: $swapped launching registers to a slower flavour for hold"
+    return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Input budgets seen flat
+# ----------------------------------------------------------------------------
+# The input budgets count from the mean register arrival. Here that mean is
+# the spine registers' and the slice clock pins'; flat timing takes the
+# slice's own registers in, which sit about 25 to 30 ps after the spine's,
+# so an input path has that much less setup there: flat-8 read -7.8 ps at SS
+# from wl_credit into the link control's credit register, which this repair
+# had left met. A group without port registers that captures an input path
+# with less than the margin of setup moves later, one level one flavour
+# slower at a time, while no path of the block drops below zero and that
+# input path gains.
+proc later_input_captures {margin_ps max_steps} {
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+        if {[regexp {clk|^scan_|^apb_|rst} $name]} continue
+        lappend inputs $name
+    }
+    set ends {}
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -slack_max $margin_ps \
+                      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    set moved 0
+    foreach end $ends {
+        set pin [get_pins -quiet $end]
+        if {$pin eq ""} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $::sink_group $name]} continue
+        set group [dict get $::sink_group $name]
+        if {![dict exists $::group_levels $group]} continue
+        for {set step 0} {$step < $max_steps} {incr step} {
+            set slack [get_property $pin slack_max]
+            if {$slack >= $margin_ps} break
+            set done 0
+            foreach level [dict get $::group_levels $group] {
+                set old [lmap inst $level { flavour_of $inst }]
+                set new [lmap flavour $old { next_flavour $flavour 1 }]
+                if {"" in $new || "" in $old} continue
+                set before [slack_totals]
+                foreach inst $level flavour $new { swap_flavour $inst $flavour }
+                set gained [get_property $pin slack_max]
+                if {[totals_kept $before [slack_totals]] && $gained > $slack + 1.0} {
+                    puts [format "eco: input capture %s, group %s later by one level: setup %.1f to %.1f ps" \
+                        $end $group $slack $gained]
+                    set done 1
+                    incr moved
+                    break
+                }
+                foreach inst $level flavour $old { swap_flavour $inst $flavour }
+            }
+            if {!$done} break
+        }
+    }
+    puts "eco: $moved level moves for input paths under $margin_ps ps of setup"
+    return $moved
+}
+
 faster_slow_leaves 75.0
 faster_slow_signals 300.0
 balance_groups
 faster_failing_paths 2.0 6
 skew_repair max 6
 skew_repair min 6
+later_input_captures 35.0 4
 slower_hold_paths 4.0 30.0
+slower_hold_starts 3.0 20.0
 
 puts "eco: after the repair (same parasitics)"
 report_worst_slack -max
