@@ -799,17 +799,34 @@ flat design                                               at most 580 ps   100 p
 ========================================================  ===============  =========
 
 The north slice row lies about 765 um from the clock pin, so the top half of
-the budget needs about 0.33 ps/um over the trunk. With the wire values fitted
-to the cluster's extraction, a 150 um segment of M7 with an SLVT BUFx16f
-repeater takes about 0.45 ps/um in a minimum-width wire and about 0.25 ps/um
-in a wire 0.16 um wide. The trunk nets carry a wide rule on M7 from global
-routing on, but the router puts the vertical trunk on M5 and its horizontal
-parts on M4, at minimum width, where it takes about 0.5 ps/um. Holding the
-trunk to M6 and M7, or widening it on M5, overflowed global routing, because
-the trunk runs over the middle of the spine, where M5 carries the
-collection's wires. A wide trunk therefore needs a clock channel reserved in
-the supply grid over the spine's middle, or a wider spine. Neither is built
-yet, so the top half of the budget is missed.
+the budget needs about 0.33 ps/um over the trunk. Routed by the router's own
+choice, on minimum-width M5 vertically and M4 horizontally among the spine's
+wires, the trunk took about 0.5 ps/um and reached the slice pins at 457 to
+479 ps (run cluster-r8). Holding the trunk nets to M6 and M7 through global
+routing, or widening them there, overflowed it, because the spine's M5 and
+M7 carry the collection's wires.
+
+The trunk therefore runs in a lane of its own. Over the spine the M7 supply
+straps stand in VDD/VSS pairs 5.4 um apart, so the gap between the pair west
+of the spine's middle and the pair east of it, 3.77 um wide, runs the whole
+core height with no supply in it. The H-tree's buffers stand on the centre
+line of that gap, and the south strip's trunk rungs on the centre line of
+the next gap west. Global routing gives no net M7 in the two lanes' gcell
+columns; once it has run, the lane nets' guides are set to M7 in their lane,
+with a stack at each pin, and the detailed router routes them there with a
+rule of 0.16 um width and double spacing on M7. The supply grid is
+unchanged, so the grid's drop is as before. The extraction rules hold one
+width for M7, so sign-off's extraction gives the wide wire the resistance of
+a minimum-width one; what the lane gains in sign-off's eyes comes from M7
+and from the free space around it. The H-tree alone, routed in its lane,
+reached the slice pins at 318 to 324 ps (lane probe), and each row leaf now
+takes its branch net directly instead of through a repeater beside it.
+Routed in the whole cluster, the slice pins read 360 to 376 ps (run
+cluster-r9), about 100 ps earlier than before. The lanes keep other M7 wires
+away, but M6 wires cross under them, and each row leaf, now 104 um from its
+branch buffer on a net that also drives two ladder rungs, takes about 30 ps
+where it took 19 in the probe. The top half of the budget is still missed
+by 86 ps.
 
 Inside a slice the clock pin drives an SLVT buffer at the pin and a tree of
 SLVT buffers. Each gate is copied once for every region of about 21 x 32 um
@@ -837,9 +854,8 @@ than four taps is an SLVT BUFx8 and one with more than eight a BUFx16f. Left
 as LVT BUFx4, the first rung of the north row once carried 29 taps and took
 109 ps where a rung takes about 26, and its groups could sit only 45 ps late
 or 70 ps early. The south strip, which holds the link segment registers, has a
-ladder started at the root buffer beside it, since the first row's leaf
-arrives too late for it. The north strip's groups hang on the last row's
-ladder.
+ladder started at the root buffer, since the first row's leaf arrives too
+late for it. The north strip's groups hang on the last row's ladder.
 
 Cell delay shrinks more from the slow to the fast corner than wire delay
 does. A row's ladder starts from the H-tree, whose buffers sit 150 um apart
@@ -847,24 +863,33 @@ with about half their stage delay in the wire, and the mean register's arrival k
 value at the fast corner. A strip ladder of LVT rungs side by side keeps only
 0.51, and the link segment registers then came 60 ps earlier against the
 mean at the fast corner than at the slow one (run cluster-s6). The strip's
-ladder therefore starts with five rungs of the H-tree's own cell 150 um
-apart, which stand in for the H-tree up to a row leaf's input, and goes on
-with rungs like a row's. Each group that holds port registers then takes
+ladder therefore starts with five rungs of the H-tree's own cell, which stand
+in for the H-tree up to a row leaf's input, and goes on with rungs like a
+row's. Those five rungs first stood 75 um either side of the spine's middle
+in the strip, and their 150 um horizontal hops, on minimum-width M4 and M6
+among the strip's wires, took 80 ps more wire delay than the tree stage
+estimated, which made every strip group about 70 ps late and failed hold at
+the fast corner (runs cluster-r8, cluster-s9). They now run up and down the
+spine in their own lane, in vertical hops like the H-tree's. Each group that holds port registers then takes
 the rung and tap size that keep its middle nearest the mean register arrival
 at both the slow and the fast corner, since sign-off holds port registers
 within 5% of the period of that mean at every corner.
 
-The tree stage sets the groups from estimated wires, and once routed they
-moved by up to 90 ps on cluster-r7, since every clock net is estimated with
-M5 values above what the routed nets extract. The routed repair therefore
-moves each group back towards the mean by threshold flavours of its clock
-cells, from the extracted parasitics, and keeps only moves that cost no path
-its slack (run cluster-e6). With the rungs sized for their taps, the tree
-stage estimates the flat spread at 56.0 ps (run cluster-c14, against
-100.8 ps on cluster-r6). The last routed and signed-off flat design read
-120.0 ps of skew at the slow corner and 723.4 ps of insertion (run flat-6).
-The budget above is not yet met: the trunk reaches the slice pins about
-450 ps after ``core_clk`` against 290 ps.
+The tree stage sets the groups from estimated wires. It estimates every
+clock net with the fitted M5 values, lane nets included, which puts every
+arrival below the lanes about 100 ps later than routed; since every group
+and slice pin hangs below a lane, most of the error is shared. The routed
+repair then moves each group
+back towards the mean by threshold flavours of its clock cells, from the
+extracted parasitics, and keeps only moves that cost no path its slack.
+With the lanes the routed groups moved by -122 to -83 ps from the tree
+stage's estimate, a spread of 39 ps against 94 ps before (runs cluster-r9,
+cluster-r8). The tree stage aims the spine's groups at the slice pin plus
+the middle of the slice model's clock tree path, 191 to 245 ps, while the
+routed slice's registers arrive 225 to 273 ps after the pin, so the spine
+sits about 26 ps early in the flat design. The routed flat design reads 85.4 ps of skew at the slow corner and 638.0 ps of insertion
+(run flat-9): the skew target is met and the insertion target is missed by
+38 ps.
 
 8. Power grid
 =============

@@ -761,3 +761,102 @@ was not produced by that run.
      - --
      - --
      - ``clock_closure.rst`` (skew 74.8 ps SS and 77.0 ps FF, met; insertion 745.2 ps)
+   * - cluster-c15
+     - clock tree (stopped in global routing)
+     - +11.0
+     - --
+     - +7.9
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (south strip's trunk rungs in vertical hops; slice pins 471.8 to 473.8 ps estimated)
+   * - cluster-g9
+     - detailed route, H-tree only (scratch probe)
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - ``clock_lanes.rst`` (H-tree in an M7 lane, other nets removed: slice pins 318.0 to 323.6 ps; 225 and 300 um hops 319.9 to 322.7 ps)
+   * - cluster-g10
+     - global route (scratch, stopped in its repair)
+     - -16.5 before repair
+     - --
+     - -10.7 before repair
+     - 0
+     - --
+     - --
+     - ``clock_lanes.rst`` (both lanes reserved on M7: no overflow)
+   * - cluster-c16
+     - clock tree
+     - +11.5
+     - --
+     - +9.4
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (lanes; lane nets estimated as M5: slice pins 458.9 to 465.3 ps, flat estimate 64.6 ps)
+   * - cluster-r9
+     - detailed route
+     - +14.9 (global route); -95.4 extracted
+     - -2,296.2 extracted
+     - +10.1 (global route); -16.6 extracted
+     - 0
+     - 0
+     - --
+     - ``clock_lanes.rst`` (slice pins 360.4 to 375.7 ps routed; groups moved -122.0 to -82.9 ps from the estimate, spread 39.1 ps)
+   * - cluster-e8
+     - routed repair
+     - +7.07
+     - 0
+     - +3.15
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (first pass -5.36 ps of hold on one scan hop; seven launching registers one flavour slower)
+   * - cluster-s10
+     - sign-off (whole run, not recorded)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (slack and electrical met, failed only on their pending rows; stopped in DRC)
+   * - flat-8
+     - flat timing
+     - -7.8 (func, SS)
+     - -7.8
+     - +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (skew 85.4 ps SS and 83.0 ps FF, met; insertion 638.0 ps; wl_credit input path short of setup)
+   * - cluster-e9
+     - routed repair
+     - +7.07
+     - 0
+     - +3.15
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (cluster-r9 repaired again with the input-capture step: credit register's group one level later)
+   * - flat-9
+     - flat timing
+     - -3.2 (func, SS)
+     - -3.2
+     - +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst`` (skew 85.4 ps SS, met; insertion 638.0 ps; wl_credit input path 3.2 ps short)
+   * - cluster-s11
+     - sign-off (recorded; DRC running when written)
+     - +7.07 (SS)
+     - 0
+     - +3.15 (FF)
+     - --
+     - --
+     - --
+     - ``clock_lanes.rst``
