@@ -93,7 +93,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Slew, cluster | <= 320 ps | 314.9 ps worst (SS), passed | cluster-s11 |
 | Hold-fix buffers | <= 10% of cell area | slice 3.01%, spine 7.11% | slice-e5, cluster-e9, `scripts/cell_shares.tcl` |
 | SLVT share | <= 28% of cells | slice 21.58%, spine 16.78% | slice-e5, cluster-e9, `scripts/cell_shares.tcl` |
-| Idle standard-cell power | <= 15% of full load | cluster 5.06% (spine 10.90%, each slice 4.5%); slice 0 alone 5.09% | cluster-e6 and slice-e3, `make cluster_idle_power`; slice-e5, `make idle_power` |
+| Idle standard-cell power | <= 15% of full load | cluster 5.55% (spine 10.69%, each slice 5.08 to 5.10%); slice 0 alone 5.09% | cluster-e9 and slice-e5, `make cluster_idle_power`; slice-e5, `make idle_power` |
 | Slice power, workload | | 82.4 mW at TT (SRAMs estimated) | slice-s10 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.301%; top 1.83% VDD, 1.86% VSS fed at the bumps | slice-s10, cluster-s11 |
 | Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops) | slice-e5, cluster-e9, `make scan_shift` |
