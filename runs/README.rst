@@ -852,7 +852,7 @@ was not produced by that run.
      - --
      - ``clock_lanes.rst`` (skew 85.4 ps SS, met; insertion 638.0 ps; wl_credit input path 3.2 ps short)
    * - cluster-s11
-     - sign-off (recorded; DRC running when written)
+     - sign-off (recorded), SIGNOFF PASS, 29 checks
      - +7.07 (SS)
      - 0
      - +3.15 (FF)

@@ -244,12 +244,14 @@ the same path, everything else as flat-8.
 7. Sign-off run cluster-s11
 ===========================
 
-``signoff run signoff/wdec_cluster.toml -j 8 --record`` on cluster-e9:
-every check that had finished when this record was written passed (25,
-lock to ir, 3 not applicable): electrical (worst slew 314.9 ps at SS against 320), slack
+``signoff run signoff/wdec_cluster.toml -j 8 --record`` on cluster-e9 ended
+SIGNOFF PASS with 29 checks (not applicable: frozen, antenna, rebuilt,
+faults, record): electrical (worst slew 314.9 ps at SS against 320), slack
 (setup +7.07 ps at SS; hold +4.98 ps at SS, +3.85 ps at TT, +3.15 ps at FF),
-clocks (port registers within 45.45 ps of the mean at every corner), lvs
-and ir (1.83% on VDD, 1.86% on VSS). Its DRC step was still running.
+clocks (port registers within 45.45 ps of the mean at every corner), lvs,
+ir (1.83% on VDD, 1.86% on VSS), routing and drc. Its figures renewed
+``runs/signoff.csv``. The run took 96 minutes at eight jobs, beside
+``make flat_timing``, the cluster's scan shift and its idle power run.
 
 8. What limits the trunk now
 ============================
