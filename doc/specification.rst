@@ -811,10 +811,15 @@ straps stand in VDD/VSS pairs 5.4 um apart, so the gap between the pair west
 of the spine's middle and the pair east of it, 3.77 um wide, runs the whole
 core height with no supply in it. The H-tree's buffers stand on the centre
 line of that gap, and the south strip's trunk rungs on the centre line of
-the next gap west. Global routing gives no net M7 in the two lanes' gcell
-columns; once it has run, the lane nets' guides are set to M7 in their lane,
-with a stack at each pin, and the detailed router routes them there with a
-rule of 0.16 um width and double spacing on M7. The supply grid is
+the next gap west. Global routing gives no net M7 in the two gaps; once it
+has run, each lane net's guide is set to M7 in a gcell column of its gap
+where no other lane net's span overlaps it, with a stack at each pin, and
+the detailed router routes it there with a rule of 0.16 um width and double
+spacing on M7. A column is 0.57 um wide and holds two such wires at most:
+with every H-tree net in one column and only 0.8 um of the gap reserved,
+three nets overlapped between 240 and 343 um, two signal nets took M7
+there too, and the router moved 42% of ``south_2``'s wire and 26% of
+``trunk_1``'s to M4 to M6 in dozens of jogs (run cluster-r9). The supply grid is
 unchanged, so the grid's drop is as before. The extraction rules hold one
 width for M7, so sign-off's extraction gives the wide wire the resistance of
 a minimum-width one; what the lane gains in sign-off's eyes comes from M7
@@ -826,7 +831,8 @@ cluster-r9), about 100 ps earlier than before. The lanes keep other M7 wires
 away, but M6 wires cross under them, and each row leaf, now 104 um from its
 branch buffer on a net that also drives two ladder rungs, takes about 30 ps
 where it took 19 in the probe. The top half of the budget is still missed
-by 86 ps.
+by 86 ps. The columns of each net were global-routed without overflow (run
+cluster-g11) and have not been detail-routed yet.
 
 Inside a slice the clock pin drives an SLVT buffer at the pin and a tree of
 SLVT buffers. Each gate is copied once for every region of about 21 x 32 um
@@ -884,10 +890,15 @@ back towards the mean by threshold flavours of its clock cells, from the
 extracted parasitics, and keeps only moves that cost no path its slack.
 With the lanes the routed groups moved by -122 to -83 ps from the tree
 stage's estimate, a spread of 39 ps against 94 ps before (runs cluster-r9,
-cluster-r8). The tree stage aims the spine's groups at the slice pin plus
-the middle of the slice model's clock tree path, 191 to 245 ps, while the
-routed slice's registers arrive 225 to 273 ps after the pin, so the spine
-sits about 26 ps early in the flat design. The routed flat design reads 85.4 ps of skew at the slow corner and 638.0 ps of insertion
+cluster-r8). The tree stage aimed the spine's groups at the slice pin plus
+the middle of the slice model's clock tree path, 191 to 245 ps, which is
+the slice registers' mean only for an ideal edge at the pin; flat timing's
+reference register, a slice register chosen at both corners, then sat
+26 ps after the spine's mean (run flat-9). The tree stage now aims at each
+slice pin's arrival plus the routed slice's mean register arrival at that
+pin's slew, from a table that the slice flow writes (217.6 ps for an ideal
+edge, 222.3 ps for 20 ps, 233.7 ps for 120 ps; slice-e5), which moves the
+aim 4.4 ps later (run cluster-c17). The routed flat design reads 85.4 ps of skew at the slow corner and 638.0 ps of insertion
 (run flat-9): the skew target is met and the insertion target is missed by
 38 ps.
 

@@ -47,6 +47,7 @@ cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),
 CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
 CLUSTER_COMMON := flow/scripts/views.tcl $(CLUSTER_SDC)
 SLICE_VIEWS    := $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_VIEW_DIR)/wdec_slice_slow.lib $(SLICE_VIEW_DIR)/wdec_slice_fast.lib
+SLICE_CLOCK    := $(SLICE_VIEW_DIR)/wdec_slice_clock.txt
 SLICE_ABSTRACT := $(SLICE_DIR)/wdec_slice.lef $(SLICE_DIR)/wdec_slice_slow.lib $(SLICE_DIR)/wdec_slice_fast.lib
 
 # ----------------------------------------------------------------------------
@@ -63,7 +64,8 @@ cluster_inputs_repair    = $(CLUSTER_DIR)/place.stamp flow/scripts/cluster_repai
 cluster_inputs_detail    = $(CLUSTER_DIR)/repair.stamp flow/scripts/detail.tcl $(CLUSTER_COMMON)
 cluster_inputs_report    = $(CLUSTER_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(CLUSTER_COMMON)
 cluster_inputs_ir        = $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/power.rpt scripts/ir_early.tcl $(CLUSTER_COMMON)
-cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) flow/scripts/cluster_cts.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl flow/scripts/clock_leaves.tcl $(CLUSTER_COMMON)
+cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) $(SLICE_CLOCK) flow/scripts/cluster_cts.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl \
+                              flow/scripts/clock_leaves.tcl flow/scripts/clock_trunk.tcl $(CLUSTER_COMMON)
 cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl flow/scripts/cluster_rc.tcl flow/scripts/clock_trunk.tcl $(CLUSTER_COMMON)
 cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl $(CLUSTER_COMMON)
 cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/cluster_eco.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl \
@@ -95,7 +97,7 @@ $(CLUSTER_DIR)/repair.stamp:    $(CLUSTER_DIR)/place.stamp
 $(CLUSTER_DIR)/detail.stamp:    $(CLUSTER_DIR)/repair.stamp
 $(CLUSTER_DIR)/report.stamp:    $(CLUSTER_DIR)/detail.stamp
 $(CLUSTER_DIR)/ir.stamp:        $(CLUSTER_DIR)/detail.stamp $(SLICE_DIR)/reports/figures.txt
-$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS)
+$(CLUSTER_DIR)/cts.stamp:          $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) $(SLICE_CLOCK)
 $(CLUSTER_DIR)/global_route.stamp: $(CLUSTER_DIR)/cts.stamp
 $(CLUSTER_DIR)/route.stamp:        $(CLUSTER_DIR)/global_route.stamp
 $(CLUSTER_DIR)/eco.stamp:          $(CLUSTER_DIR)/route.stamp

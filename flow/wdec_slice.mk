@@ -57,6 +57,7 @@ slice_inputs_eco          = $(SLICE_DIR)/route.stamp flow/scripts/eco.tcl flow/s
 slice_inputs_final        = $(SLICE_DIR)/eco.stamp flow/scripts/finish.tcl $(SLICE_COMMON)
 slice_inputs_views        = $(SLICE_DIR)/final.stamp flow/scripts/slice_views.tcl flow/scripts/parasitics.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 slice_inputs_gds          = $(SLICE_DIR)/final.stamp flow/scripts/stream_gds.sh
+slice_inputs_clock        = $(SLICE_DIR)/views.stamp flow/scripts/slice_clock.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 slice_inputs_report    = $(SLICE_DIR)/detail.stamp flow/scripts/report.tcl flow/scripts/picture.tcl $(SLICE_COMMON)
 slice_inputs_abstract  = $(SLICE_DIR)/cts.stamp flow/scripts/abstract.tcl constraints/wdec_slice_model.sdc $(SLICE_COMMON)
 
@@ -89,6 +90,7 @@ $(SLICE_DIR)/eco.stamp:          $(SLICE_DIR)/route.stamp
 $(SLICE_DIR)/final.stamp:        $(SLICE_DIR)/eco.stamp
 $(SLICE_DIR)/views.stamp:        $(SLICE_DIR)/final.stamp
 $(SLICE_DIR)/gds.stamp:          $(SLICE_DIR)/final.stamp
+$(SLICE_DIR)/clock.stamp:        $(SLICE_DIR)/views.stamp
 $(SLICE_DIR)/report.stamp:    $(SLICE_DIR)/detail.stamp
 $(SLICE_DIR)/abstract.stamp:  $(SLICE_DIR)/cts.stamp
 
@@ -148,6 +150,11 @@ $(SLICE_DIR)/views/wdec_slice_typical.lib &: $(SLICE_DIR)/views.stamp $(SLICE_DI
 	    $(SLICE_ENV) CORNERS=$$corner $(OPENROAD_RUN) flow/scripts/slice_views.tcl \
 	        > $(SLICE_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+
+# Mean register clock arrival by pin slew, for the cluster's tree stage
+$(SLICE_DIR)/views/wdec_slice_clock.txt: $(SLICE_DIR)/clock.stamp $(SLICE_DIR)/views/wdec_slice_slow.lib
+	$(SLICE_ENV) CORNERS=slow $(OPENROAD_RUN) flow/scripts/slice_clock.tcl \
+	    > $(SLICE_DIR)/logs/clock.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/clock.log; exit 1; }
 
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds.stamp $(SLICE_DIR)/final.odb
 	flow/scripts/stream_gds.sh $(SLICE_DIR) wdec_slice > $(SLICE_DIR)/logs/gds.log 2>&1

@@ -860,3 +860,39 @@ was not produced by that run.
      - --
      - --
      - ``clock_lanes.rst``
+   * - cluster-c17
+     - clock tree (copy of the build folder)
+     - +9.95
+     - --
+     - +8.66
+     - --
+     - --
+     - --
+     - ``clock_columns.rst`` (spine aimed at the routed slice's mean register: 676.8 ps against 672.4; slice pins 458.1 to 459.6 ps estimated)
+   * - cluster-g11
+     - global route (copy of the build folder)
+     - +17.01
+     - 0
+     - +7.26
+     - 0
+     - --
+     - --
+     - ``clock_columns.rst`` (each lane net in a gcell column of its own, whole supply gaps reserved on M7; M7 7.90% used)
+   * - cluster-g12
+     - detailed route of 13,962 nets (scratch probe, stopped)
+     - --
+     - --
+     - --
+     - --
+     - 10,296 after iteration 0
+     - --
+     - ``clock_columns.rst`` (stopped for memory beside the release run; no result)
+   * - cluster-c18
+     - clock tree (copy of the build folder, dropped)
+     - +5.64
+     - --
+     - -24.69
+     - --
+     - --
+     - --
+     - ``clock_columns.rst`` (INVx13 trunk: slice pins 511.0 to 513.8 ps estimated against 458.1 to 459.6 with buffers; 374.0 to 376.0 against 341.4 to 342.6 at the M7 values)

@@ -5,9 +5,9 @@
 # The slice H-tree and the south strip's trunk rungs run up the spine in two
 # lanes: the gaps between the M7 supply straps nearest the spine's middle
 # (3.77 um each between a VDD and a VSS strap). Global routing keeps every
-# other net off M7 in the lanes' gcell columns, and the lane nets take guides
-# of their own there, on wide M7, so that the detailed router puts them in
-# the lanes. Routed on minimum-width M4 to M6 among the spine's wires, the
+# other net off M7 in the lanes' gaps, and the lane nets take guides of their
+# own there, on wide M7, each in a gcell column where no other lane net
+# overlaps it, so that the detailed router puts them in the lanes. Routed on minimum-width M4 to M6 among the spine's wires, the
 # trunk took 0.53 ps/um (cluster-r7) and its hops 31.6 to 64.1 ps of wire
 # each (cluster-r8); the H-tree alone, routed in its lane with the other
 # signal nets taken out, took 11.1 to 22.5 ps a hop and reached the slice
@@ -129,8 +129,19 @@ proc gcell_span {edges value} {
     return [list [lindex $edges end-1] [lindex $edges end]]
 }
 
-# M7 in each lane's column is taken from global routing for every net, over
-# the height that the lane nets span.
+# The supply gap {x_min x_max} (um) that holds x (um)
+proc lane_gap {x} {
+    foreach gap [supply_gaps] {
+        lassign $gap x0 x1
+        if {$x >= $x0 && $x <= $x1} { return $gap }
+    }
+    error "lanes: no supply gap holds x = $x um"
+}
+
+# M7 in each lane's whole supply gap is taken from global routing for every
+# net, over the height that the lane nets span. Reserving only 0.8 um around
+# the lane (cluster-r9) left the rest of the gap to other nets, and the
+# detailed router put two signal nets on M7 in the lane itself.
 proc reserve_lanes {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -143,18 +154,103 @@ proc reserve_lanes {} {
             set high [expr {max($high, [$box yMax])}]
         }
     }
+    set gaps {}
     foreach x [lane_columns] {
-        set region [list [expr {double($x) / $dbu - 0.4}] [expr {$low / $dbu - 1.0}] \
-            [expr {double($x) / $dbu + 0.4}] [expr {$high / $dbu + 1.0}]]
+        set gap [lane_gap [expr {double($x) / $dbu}]]
+        if {$gap ni $gaps} { lappend gaps $gap }
+    }
+    foreach gap $gaps {
+        lassign $gap x0 x1
+        set region [list $x0 [expr {$low / $dbu - 1.0}] $x1 [expr {$high / $dbu + 1.0}]]
         set_global_routing_region_adjustment $region -layer M7 -adjustment 1.0
         puts [format "lanes: M7 reserved from (%.2f, %.2f) to (%.2f, %.2f) um" {*}$region]
     }
 }
 
-# After global routing, each lane net's guides are replaced: M7 in its
-# driver's lane column from its lowest pin to its highest, at each pin a
+# A lane net's M7 span {bottom top} (dbu): the gcell rows of its lowest and
+# highest pins
+proc lane_span {net ys} {
+    set bottom 1e12
+    set top   -1e12
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lassign [gcell_span $ys [expr {([$box yMin] + [$box yMax]) / 2}]] y0 y1
+        set bottom [expr {min($bottom, $y0)}]
+        set top    [expr {max($top, $y1)}]
+    }
+    return [list $bottom $top]
+}
+
+# Each lane net gets a gcell column of its own within its lane's supply gap
+# wherever its span overlaps another's. A column is 0.57 um wide and holds
+# two wide wires at most; on cluster-r9 the H-tree's nets all shared one
+# column, three of them overlapped over 240 to 343 um, and the detailed
+# router took the trunk's hops there through M4 to M6 in dozens of jogs
+# (slice_clk_trunk_1_clk: 52 um of its 148 um in jogs, 1.2 kohm in one of
+# them, 29.4 ps of wire against 19.5 in the lane probe). Nets are taken from
+# the lowest span up; each takes the column nearest the gap's middle whose
+# nets' spans, widened by one gcell row, it does not overlap. Columns that
+# the gap only partly covers are not used. Returns {net column_low
+# column_high} for each lane net.
+proc lane_assignment {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set grid  [$block getGCellGrid]
+    set xs    [$grid getGridX]
+    set ys    [$grid getGridY]
+    set row   [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set gaps  [supply_gaps]
+    set entries {}
+    foreach net [lane_nets] {
+        set box [[$net getFirstOutput] getBBox]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set gap [lane_gap $x]
+        lassign [lane_span $net $ys] bottom top
+        lappend entries [list $bottom $top [$net getName] $gap $net]
+    }
+    set result {}
+    set taken {}
+    foreach entry [lsort -integer -index 0 [lsort -index 2 $entries]] {
+        lassign $entry bottom top name gap net
+        lassign $gap x0 x1
+        set middle [expr {($x0 + $x1) / 2 * $dbu}]
+        set columns {}
+        for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+            set low  [lindex $xs $i]
+            set high [lindex $xs [expr {$i + 1}]]
+            if {$low >= $x0 * $dbu && $high <= $x1 * $dbu} {
+                lappend columns [list [expr {abs(($low + $high) / 2.0 - $middle)}] $low $high]
+            }
+        }
+        if {![llength $columns]} { error "lanes: no whole gcell column in the gap $gap" }
+        set choice ""
+        foreach column [lsort -real -index 0 $columns] {
+            lassign $column distance low high
+            set free 1
+            if {[dict exists $taken $low]} {
+                foreach span [dict get $taken $low] {
+                    lassign $span b t
+                    if {$bottom - $row < $t && $top + $row > $b} { set free 0; break }
+                }
+            }
+            if {$free} { set choice [list $low $high]; break }
+        }
+        if {$choice eq ""} {
+            error "lanes: no free column in the gap $gap for $name"
+        }
+        dict lappend taken [lindex $choice 0] [list $bottom $top]
+        lappend result [list $net {*}$choice]
+        puts [format "lanes: %-32s column %.2f to %.2f um, %.1f to %.1f um" $name \
+            [expr {double([lindex $choice 0]) / $dbu}] [expr {double([lindex $choice 1]) / $dbu}] \
+            [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+    }
+    return $result
+}
+
+# After global routing, each lane net's guides are replaced: M7 in its own
+# column (lane_assignment) from its lowest pin to its highest, at each pin a
 # stack from M1 to M7 in the pin's gcell, and an M6 jog from the pin's gcell
-# to the lane column where they differ.
+# to the column where they differ.
 proc lane_guides {} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
@@ -162,18 +258,14 @@ proc lane_guides {} {
     set xs    [$grid getGridX]
     set ys    [$grid getGridY]
     set count 0
-    foreach net [lane_nets] {
+    foreach entry [lane_assignment] {
+        lassign $entry net lane_low lane_high
         foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
-        set box [[$net getFirstOutput] getBBox]
-        lassign [gcell_span $xs [expr {([$box xMin] + [$box xMax]) / 2}]] lane_low lane_high
-        set bottom 1e12
-        set top   -1e12
+        lassign [lane_span $net $ys] bottom top
         foreach iterm [$net getITerms] {
             set box [$iterm getBBox]
             lassign [gcell_span $xs [expr {([$box xMin] + [$box xMax]) / 2}]] x0 x1
             lassign [gcell_span $ys [expr {([$box yMin] + [$box yMax]) / 2}]] y0 y1
-            set bottom [expr {min($bottom, $y0)}]
-            set top    [expr {max($top, $y1)}]
             foreach name {M1 M2 M3 M4 M5 M6 M7} {
                 set layer [$tech findLayer $name]
                 odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0

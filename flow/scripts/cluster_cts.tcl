@@ -494,7 +494,55 @@ proc clock_sinks_below {net} {
 }
 
 set slice_clock_pins [get_pins u_slice*/clk]
-set internal_middle [expr {([model_clock_path min_clock_tree_path] + [model_clock_path max_clock_tree_path]) / 2}]
+
+# The slice's mean register arrival after its clock pin, at the pin's slew
+# (slice_clock.tcl). The spine's groups aim at the slice pin plus that mean,
+# so that the spine's registers and the slice's share one mean, as the port
+# budgets and flat timing count from it. The middle of the timing model's
+# clock tree paths (191.0 to 245.0 ps on slice-e5) is the mean at an ideal
+# edge; the spine aimed there sat 26 ps before flat timing's mean register,
+# a slice register (flat-9), and an input path that met in the cluster's own
+# timing missed by 3.2 ps flat.
+proc read_slice_clock {file} {
+    set table {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9]+)\s*$} $line -> slew mean]} {
+            error "cts: unparsed line in $file: $line"
+        }
+        lappend table [list $slew $mean]
+    }
+    close $channel
+    if {[llength $table] < 2} { error "cts: no slew table in $file" }
+    return [lsort -real -index 0 $table]
+}
+
+proc slice_internal_mean {slew} {
+    set table $::slice_clock_table
+    set last [expr {[llength $table] - 1}]
+    if {$slew <= [lindex $table 0 0]} { return [lindex $table 0 1] }
+    if {$slew >= [lindex $table $last 0]} {
+        error "cts: slice pin slew $slew ps lies beyond the slice clock table"
+    }
+    for {set i 1} {$i <= $last} {incr i} {
+        lassign [lindex $table [expr {$i - 1}]] s0 m0
+        lassign [lindex $table $i] s1 m1
+        if {$slew <= $s1} { return [expr {$m0 + ($m1 - $m0) * ($slew - $s0) / ($s1 - $s0)}] }
+    }
+}
+
+set slice_clock_table [read_slice_clock [file join [file dirname $::env(SLICE_LIB_SLOW)] wdec_slice_clock.txt]]
+
+# Mean over the slice pins of the pin's arrival plus the slice's mean
+proc slice_register_mean {} {
+    set sum 0.0
+    foreach pin $::slice_clock_pins {
+        set slew [get_property $pin slew_max_rise]
+        set sum [expr {$sum + [arrival $pin] + [slice_internal_mean $slew]}]
+    }
+    return [expr {$sum / [llength $::slice_clock_pins]}]
+}
 set group_sinks {}
 dict for {name group} $groups {
     dict set group_sinks $name [clock_sinks_below [[[$block findInst $name] findITerm Y] getNet]]
@@ -582,7 +630,10 @@ proc size_rungs {} {
     return $sized
 }
 
-set target [expr {[mean_arrival $slice_clock_pins] + $internal_middle}]
+set target [slice_register_mean]
+puts [format "cts: spine target %.1f ps (slice pins %.1f ps on average, model middle %.1f ps after them)" $target \
+    [mean_arrival $slice_clock_pins] \
+    [expr {([model_clock_path min_clock_tree_path] + [model_clock_path max_clock_tree_path]) / 2}]]
 for {set pass 1} {$pass <= 4} {incr pass} {
     set moved [choose_rungs $target]
     set sized [size_rungs]

@@ -135,19 +135,30 @@ synthesis.
 - The flat clock insertion is 638.0 ps at SS against 600 (flat-9). The
   trunk in its M7 lane brings `core_clk` to the slice pins in 360.4 to
   375.7 ps (cluster-r9) against the budget's 290: the lane probe without
-  neighbouring wires read 318 to 324 ps, and in the cluster M6 wires cross
-  under the lanes and each row leaf, 104 um from its branch buffer, takes
-  about 30 ps. The extraction rules hold one width for M7, so the wide
-  trunk wire has the resistance of a minimum-width one in sign-off's
-  extraction (`runs/clock_lanes.rst`). The slice adds 225.2 to 273.1 ps.
+  neighbouring wires read 318 to 324 ps. Read wire by wire
+  (`scripts/lane_wires.py`), the routed lane nets left M7 where their spans
+  overlapped in one 0.57 um gcell column: `south_2` kept 58% of its wire on
+  M7 and `trunk_1` 74%, in 62 to 83 vias each, and those hops took 29 to
+  35 ps of wire against 11 to 23 in the probe. The flow now reserves each
+  lane's whole supply gap and gives every lane net a column of its own;
+  global routing of that has no overflow (cluster-g11), but no detailed
+  route of it has run (`runs/clock_columns.rst`). The extraction rules
+  hold one width for M7, so the wide trunk wire has the resistance of a
+  minimum-width one in sign-off's extraction (`runs/clock_lanes.rst`). An
+  inverter trunk, faster on an unbranched chain, was slower in the tree
+  (cluster-c18) and was dropped. The slice adds 225.2 to 273.1 ps.
 - Flat setup misses by 3.2 ps on one input path, `wl_credit` into the link
   control's credit register (flat-9), which has +18.5 ps in the cluster's own
   timing. The input budgets count from the mean register, which flat timing
   takes among the slice's registers, about 26 ps after the spine's: the tree
-  stage aims the spine's groups at the slice pin plus the middle of the
-  slice model's clock tree path (191.0 to 245.0 ps), below the routed
-  slice's 225.2 to 273.1 ps. Aiming the tree stage at the routed slice's
-  figures needs a cluster build from its tree stage, which was not run.
+  stage aimed the spine's groups at the slice pin plus the middle of the
+  slice model's clock tree path (191.0 to 245.0 ps), which is the slice
+  registers' mean for an ideal edge only. It now aims at the routed slice's
+  mean register arrival at each pin's slew (`flow/scripts/slice_clock.tcl`),
+  4.4 ps later on cluster-c17; the rest of the 26 ps comes from sign-off's
+  choice of the reference register at both corners (11.9 ps after the flat
+  mean on flat-9) and from the routed groups' drift. The change has not
+  been routed.
 - The tree stage still estimates the lane nets with the M5 clock values, so
   every group and slice pin comes about 100 ps earlier routed than
   estimated; the groups' error spread is 39.1 ps (cluster-r9), and the
