@@ -894,7 +894,8 @@ cluster-r8). The tree stage aimed the spine's groups at the slice pin plus
 the middle of the slice model's clock tree path, 191 to 245 ps, which is
 the slice registers' mean only for an ideal edge at the pin; flat timing's
 reference register, a slice register chosen at both corners, then sat
-26 ps after the spine's mean (run flat-9). The tree stage now aims at each
+26 ps after the cluster's own reference register, a spine register (run
+flat-9). The tree stage now aims at each
 slice pin's arrival plus the routed slice's mean register arrival at that
 pin's slew, from a table that the slice flow writes (217.6 ps for an ideal
 edge, 222.3 ps for 20 ps, 233.7 ps for 120 ps; slice-e5), which moves the

@@ -103,8 +103,9 @@ release run.
 Flat timing's input budgets count from the register nearest the mean
 clock arrival at both corners. On flat-9 that was a slice register,
 ``u_slice2/u_bitbuf/next_word[36]``, at 603.5 ps: slice 2's pin (375.9 ps,
-the latest slice pin) plus 227.6 ps. In the cluster's own timing the mean
-register is a spine register at 577.2 ps.
+the latest slice pin) plus 227.6 ps. In the cluster's own timing the
+reference register is a spine register at 577.2 ps (both late arrivals
+from the path report of ``wl_credit``).
 
 ``flow/scripts/slice_clock.tcl`` (new, ``make`` runs it after the slice's
 views) reads the routed slice with its slow-corner extraction and writes
@@ -124,18 +125,17 @@ the mean register arrival after the slice pin for clock pin slews of 0 to
 
 With an ideal edge the mean equals the middle of the timing model's clock
 tree paths (218.0 ps), which the tree stage aimed at. The routed trunk
-brings 21 ps of slew to the slice pin (flat-9's path report), so the slice
-registers' mean at SS was about 369.1 + 222.5 = 591.6 ps in flat-9, 14.4 ps
-after the spine's mean; flat timing's reference register stood a further
-11.9 ps later, because it is chosen at both corners at once and came from
-the latest slice. The tree stage now aims the spine's groups at each slice
-pin's arrival plus the table's mean at that pin's slew, which on cluster-c17
-was 676.8 ps against 672.4 ps with the model's middle: 4.4 ps of the
-26.3 ps. The rest comes from sign-off's choice of the reference register
-and from the routed groups' drift (on cluster-e9 the spine's mean, 577.2
-ps, sat 9.9 ps before the routed slice pins' mean plus the model's middle,
-587.1 ps), which this pass does not change. The flat input path is therefore not expected to gain more than a
-few ps from the aim alone.
+brings about 21 ps of slew to the slice pins (flat-9's path report), where
+the table's mean is 4.9 ps later. The tree stage now aims the spine's
+groups at each slice pin's arrival plus the table's mean at that pin's
+slew, which on cluster-c17 was 676.8 ps against 672.4 ps with the model's
+middle: 4.4 ps of the 26.3 ps. The rest was not decomposed: the two
+reference registers' arrivals above are late arrivals of path reports,
+with the 5% derate, while sign-off's mean takes each register midway
+between its early and late arrival (538.0 ps at SS on cluster-s11), and
+the reference is the register nearest the mean at both corners at once,
+not at SS alone. The flat input path is therefore not expected to gain
+more than a few ps from the aim alone.
 
 4. Routing the columns beside the release run (cluster-g12, stopped)
 ====================================================================

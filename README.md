@@ -155,10 +155,9 @@ synthesis.
   slice model's clock tree path (191.0 to 245.0 ps), which is the slice
   registers' mean for an ideal edge only. It now aims at the routed slice's
   mean register arrival at each pin's slew (`flow/scripts/slice_clock.tcl`),
-  4.4 ps later on cluster-c17; the rest of the 26 ps comes from sign-off's
-  choice of the reference register at both corners (11.9 ps after the flat
-  mean on flat-9) and from the routed groups' drift. The change has not
-  been routed.
+  4.4 ps later on cluster-c17. The rest of the 26 ps was not decomposed
+  (the reference register is chosen nearest the mean at both corners at
+  once). The change has not been routed.
 - The tree stage still estimates the lane nets with the M5 clock values, so
   every group and slice pin comes about 100 ps earlier routed than
   estimated; the groups' error spread is 39.1 ps (cluster-r9), and the
