@@ -896,3 +896,30 @@ was not produced by that run.
      - --
      - --
      - ``clock_columns.rst`` (INVx13 trunk: slice pins 511.0 to 513.8 ps estimated against 458.1 to 459.6 with buffers; 374.0 to 376.0 against 341.4 to 342.6 at the M7 values)
+   * - slice-s11
+     - sign-off in the release run rel-1.2, SIGNOFF PASS, 29 checks
+     - +33.2 (SS)
+     - 0
+     - +5.3 (FF)
+     - --
+     - --
+     - --
+     - ``release_1_2.rst`` (clean checkout of 0fb7177; lock check included)
+   * - cluster-s12
+     - sign-off in the release run rel-1.2, SIGNOFF PASS, 30 checks
+     - +7.07 (SS)
+     - 0
+     - +3.15 (FF)
+     - --
+     - --
+     - --
+     - ``release_1_2.rst`` (cluster-e9 rebuilt from a clean checkout; lock check included)
+   * - flat-10
+     - flat timing in the release run rel-1.2
+     - -3.2 (func, SS)
+     - -3.2
+     - +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``release_1_2.rst`` (as flat-9: skew 85.4 ps SS, insertion 638.0 ps; 320.2 minutes for the whole run)
