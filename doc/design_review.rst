@@ -160,8 +160,9 @@ the design was changed where the case held. Testbench runs are named by their
      - flat-9 (skew over every core_clk register and SRAM clock pin at most
        100 ps, hold at FF on every spine-to-slice input, and the clock
        arrival report): 85.4 ps at SS and 83.0 ps at FF, met; hold met
-       (+3.1 ps at FF); flat-6 read 120.0 ps; cluster-s11 (port registers
-       within 45.45 ps of the mean register at every corner)
+       (+3.1 ps at FF); flat-6 read 120.0 ps; flat-10 in the release run
+       repeated it; cluster-s11 and cluster-s12 (port registers within
+       45.45 ps of the mean register at every corner)
    * - C2
      - A slice tree of 260 ps has no margin in LVT. The trunk from the west
        pin to the far corner takes 115 to 127 ps, branch buffers 35 to 40 ps,
@@ -176,8 +177,8 @@ the design was changed where the case held. Testbench runs are named by their
        slice.
      - slice-r11 (insertion inside the slice, at most 290 ps to every
        register and SRAM clock pin: 225.2 to 273.1 ps, met; slice-r9 read
-       201.2 to 296.7 ps); flat-9 (insertion at most 600 ps: 638.0 ps,
-       still missed; flat-6 read 723.4 ps)
+       201.2 to 296.7 ps); flat-9 and flat-10 (insertion at most 600 ps:
+       638.0 ps, still missed; flat-6 read 723.4 ps)
    * - C3
      - The north strip is about 850 um from the clock pin. At 0.32 ps/um and
        a leaf stage it arrived at 312 ps (328 ps with OCV), beyond the
@@ -185,4 +186,5 @@ the design was changed where the case held. Testbench runs are named by their
      - minor
      - Covered by the fix of C1. The north strip is balanced with the slice
        registers and arrives near 540 ps.
-     - flat-9 (flat skew and the clock arrival report: 85.4 ps at SS)
+     - flat-9 and flat-10 (flat skew and the clock arrival report: 85.4 ps
+       at SS)
