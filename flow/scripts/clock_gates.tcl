@@ -240,3 +240,61 @@ proc trim_delay_chains {ungated_lead} {
     }
     puts "cts: $removed delay buffers removed"
 }
+
+# A load of a delay buffer whose registers arrive later than their target by
+# more than half the buffer's delay moves to the buffer's input net. The
+# chains are shared by gates whose trees differ in depth, so trimming a
+# chain by its whole group's mean left one gate's registers 26 ps after the
+# mean behind two delay buffers (slice-r11). A buffer left without loads is
+# removed.
+proc lift_late_loads {ungated_lead} {
+    set block [ord::get_db_block]
+    set root  [[$block findBTerm clk] getNet]
+    set lifted 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        set all_mean [mean_of [lindex [arrivals_below $root] 0]]
+        foreach inst [$block getInsts] {
+            if {![string match delaybuf_* [$inst getName]]} { continue }
+            set out [[$inst findITerm Y] getNet]
+            set in  [[$inst findITerm A] getNet]
+            set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] \
+                           - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+            foreach iterm [$out getITerms] {
+                if {[$iterm isOutputSignal]} { continue }
+                set load   [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match ICG* $master]} {
+                    lassign [arrivals_below [[$load findITerm GCLK] getNet]] arrivals
+                    set gated 1
+                } elseif {[regexp {^(BUF|HB)} $master]} {
+                    lassign [arrivals_below [[$load findITerm Y] getNet]] arrivals gated
+                } else {
+                    set arrivals [list [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]]
+                    set gated 0
+                }
+                if {![llength $arrivals]} { continue }
+                set target [expr {$gated ? $all_mean : $all_mean - $ungated_lead}]
+                set late [expr {[mean_of $arrivals] - $target}]
+                if {$late <= $delay / 2.0} { continue }
+                puts [format "cts: %s lifted above %s, %d sinks %.1f ps after their target, buffer %.1f ps" \
+                    [$load getName] [$inst getName] [llength $arrivals] $late $delay]
+                $iterm disconnect
+                $iterm connect $in
+                incr lifted
+                set changed 1
+            }
+            if {$changed} {
+                if {[llength [$out getITerms]] == 1} {
+                    [$inst findITerm A] disconnect
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $out
+                }
+                estimate_parasitics -placement
+                break
+            }
+        }
+    }
+    puts "cts: $lifted loads lifted above their delay buffers"
+}

@@ -500,9 +500,9 @@ set slice_clock_pins [get_pins u_slice*/clk]
 # so that the spine's registers and the slice's share one mean, as the port
 # budgets and flat timing count from it. The middle of the timing model's
 # clock tree paths (191.0 to 245.0 ps on slice-e5) is the mean at an ideal
-# edge; the spine aimed there sat 26 ps before flat timing's mean register,
-# a slice register (flat-9), and an input path that met in the cluster's own
-# timing missed by 3.2 ps flat.
+# edge. Flat timing's reference register, a slice register, sat 26 ps after
+# the cluster's own, a spine register (flat-9), and an input path that met
+# in the cluster's own timing missed by 3.2 ps flat.
 proc read_slice_clock {file} {
     set table {}
     set channel [open $file]

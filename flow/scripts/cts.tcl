@@ -137,6 +137,7 @@ report_clock_arrivals tree
 # branch sits at the mean, and the ungated branch, which holds the port
 # registers, 10 ps before it.
 trim_delay_chains 10.0
+lift_late_loads 10.0
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals trimmed
