@@ -682,7 +682,11 @@ placed R0 and west slices are their MY mirror, so that the ports of both face
 the spine in the same order from south to north. The channels between slice
 rows are at most 12 um wide. A north strip holds the stream input registers,
 the APB logic and the scan ports. A south strip holds the link register bank,
-spread across the full width, the credit logic and the clock entry.
+spread across the full width, the credit logic and the clock entry. The
+``wl_credit`` input register and the gate ahead of it are held beside their
+pin through global placement. Left free, the placer drew them to the credit
+counter in the spine's middle, 383 um away, and the input path took 335 ps
+(run flat-9).
 
 The first outline follows from the slice outline below. Two slices of 98 um
 and a spine of 30 um give a width of about 230 um. Four rows of 145 um, three
@@ -830,9 +834,10 @@ Routed in the whole cluster, the slice pins read 360 to 376 ps (run
 cluster-r9), about 100 ps earlier than before. The lanes keep other M7 wires
 away, but M6 wires cross under them, and each row leaf, now 104 um from its
 branch buffer on a net that also drives two ladder rungs, takes about 30 ps
-where it took 19 in the probe. The top half of the budget is still missed
-by 86 ps. The columns of each net were global-routed without overflow (run
-cluster-g11) and have not been detail-routed yet.
+where it took 19 in the probe. With a column for each lane net the lane nets keep 89 to 99% of their wire
+on M7, and the slice pins read 341.3 to 353.4 ps (run cluster-r11); the
+north path passes seven buffers, 208 ps of cells and 136 ps of wire, and
+the top half of the budget is missed by 63 ps.
 
 Inside a slice the clock pin drives an SLVT buffer at the pin and a tree of
 SLVT buffers. Each gate is copied once for every region of about 21 x 32 um
@@ -847,7 +852,12 @@ builder leaves on a net that also drives buffers get a leaf buffer of their
 own. The tree builder balances the ungated branch and the shallow gated
 ones with chains of delay buffers. These chains are then shortened until
 every branch sits at the mean register arrival, and the ungated branch 10 ps
-before it, because it holds the port registers and their input hold. The
+before it, because it holds the port registers and their input hold. A
+chain is often shared by gates whose trees differ in depth, so a load of a
+delay buffer whose own registers arrive later than the target by more than
+half the buffer's delay is then moved to the buffer's input. Before that
+step the column pass's registers sat behind two delay buffers, 26 ps after
+the mean, and were the slice's latest (run slice-r11). The
 spine's register groups are balanced to the slice pin arrival plus the
 slice's own insertion, so that spine-to-slice paths and the port budgets see
 no offset.
@@ -899,9 +909,10 @@ flat-9). The tree stage now aims at each
 slice pin's arrival plus the routed slice's mean register arrival at that
 pin's slew, from a table that the slice flow writes (217.6 ps for an ideal
 edge, 222.3 ps for 20 ps, 233.7 ps for 120 ps; slice-e5), which moves the
-aim 4.4 ps later (run cluster-c17). The routed flat design reads 85.4 ps of skew at the slow corner and 638.0 ps of insertion
-(run flat-9): the skew target is met and the insertion target is missed by
-38 ps.
+aim 4.4 ps later (run cluster-c17). The routed flat design of release 1.2 reads 85.4 ps of skew at the slow
+corner and 638.0 ps of insertion (run flat-9). With the columns and the
+lifted slice loads it reads 82.0 ps and 609.8 ps (run flat-11): the skew
+target is met and the insertion target is missed by 9.8 ps.
 
 8. Power grid
 =============

@@ -923,3 +923,120 @@ was not produced by that run.
      - --
      - --
      - ``release_1_2.rst`` (as flat-9: skew 85.4 ps SS, insertion 638.0 ps; 320.2 minutes for the whole run)
+   * - cluster-r10
+     - detailed route of cluster-g11 (copy of the build folder, stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (stopped in iteration 0 to rebuild both levels with the changes below; no result)
+   * - slice-c7
+     - clock tree
+     - +36.33
+     - 0
+     - -12.17
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (one load lifted above its delay buffer; 231.9 to 268.5 ps estimated, spread 36.7 ps)
+   * - slice-r12
+     - detailed route
+     - +15.21 (global route)
+     - 0
+     - -3.58 (global route)
+     - 0
+     - 0
+     - --
+     - ``clock_lift.rst`` (225.0 to 267.5 ps extracted, spread 42.5 ps)
+   * - slice-e6
+     - routed repair
+     - +30.20
+     - 0
+     - +5.53
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (no swap needed)
+   * - slice-s12
+     - sign-off, SIGNOFF PASS, 29 checks
+     - +31.3 (SS)
+     - 0
+     - +5.5 (FF)
+     - --
+     - 0 judged
+     - 25,368 die
+     - ``clock_lift.rst`` (lock check included)
+   * - slice-s13
+     - sign-off with ``--record``, SIGNOFF PASS
+     - +31.3 (SS)
+     - 0
+     - +5.5 (FF)
+     - --
+     - 0 judged
+     - --
+     - ``clock_lift.rst`` (record renewed for slice-e6)
+   * - cluster-p6
+     - detailed placement
+     - +11.79
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (credit register and its gate held beside the wl_credit pin)
+   * - cluster-c19
+     - clock tree
+     - +9.63
+     - --
+     - +9.18
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (spine target 676.1 ps; slice pins 454.7 ps on average, estimated)
+   * - cluster-g13
+     - global route
+     - +9.33
+     - 0
+     - +10.63
+     - 0
+     - --
+     - --
+     - ``clock_lift.rst`` (3 hold buffers; M7 7.91% used)
+   * - cluster-r11
+     - detailed route
+     - -99.67 (before the routed repair)
+     - -228.8
+     - +1.87
+     - 0
+     - 0
+     - --
+     - ``clock_lift.rst`` (lane nets 89 to 99% on M7; slice pins 341.3 to 353.4 ps extracted; 124.7 minutes, 26.1 GB)
+   * - cluster-e10
+     - routed repair (fails)
+     - -68.4
+     - -68.4
+     - +4.27
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (collection gate enable on M3 not mendable by swaps; slew 532 ps on one net)
+   * - flat-11
+     - flat timing
+     - -68.4 (func, SS)
+     - -68.4
+     - +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (insertion 609.8 ps, skew 82.0 ps SS and 76.3 ps FF; wl_credit no longer a miss)
+   * - cluster-s13
+     - sign-off with ``--record`` (fails)
+     - -68.4 (SS)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock_lift.rst`` (electrical: slew 532.2 ps on 3 pins; slack: the gate enable of cluster-e10)

@@ -27,7 +27,8 @@ in two columns of four (dark), the spine between them, and the
 north (stream input) and south (link output) strips.
 
 **Status: release 1.2; both levels sign off; the flat clock insertion and
-one flat input path are open.** Release 1.2 (commit 0fb7177, tag `v1.2`)
+one flat input path are open, and the cluster built by the current flow
+fails its routed repair.** Release 1.2 (commit 0fb7177, tag `v1.2`)
 hands off the layouts slice-e5 and cluster-e9 (`make handoff`, described in
 `doc/integration.rst`). `make signoff` from a clean checkout of that commit
 with an empty build folder rebuilt both levels and ran every step in 320.2
@@ -42,10 +43,17 @@ FF, against 100). The slice's registers and SRAMs see the clock 225.2 to
 273.1 ps after its pin at SS, and the cluster's trunk, in two lanes of M7
 between the supply straps over the spine's middle, reaches the slice pins
 in 360.4 to 375.7 ps (cluster-r9, `runs/clock_lanes.rst`). The commits
-after 0fb7177 give each lane net a gcell column of its own and aim the
-spine's groups at the routed slice's mean register (`runs/clock_columns.rst`);
-they were global-routed (cluster-g11) but not detail-routed, so the
-layouts of record are still those of release 1.2. Release 1.0 (commit
+after 0fb7177 give each lane net a gcell column of its own, aim the spine's
+groups at the routed slice's mean register (`runs/clock_columns.rst`),
+move the slice's latest gate above a delay buffer and hold the credit
+register at the `wl_credit` pin (`runs/clock_lift.rst`). Both levels were
+rebuilt on them: the slice (slice-e6) signs off (slice-s12, 29 checks) and
+meets its clock spread (225.0 to 267.5 ps, 42.5 ps), and the cluster's lane
+nets stay on M7 and reach the slice pins in 341.3 to 353.4 ps, with flat
+insertion at 609.8 ps and skew at 82.0 ps (flat-11). The cluster's routed
+repair (cluster-e10) leaves setup -68.4 ps on one collection gate enable
+and 532 ps of slew on one net, so cluster-e10 fails, and the layouts of
+record are still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
 named by the commit whose files built its layouts.
@@ -74,10 +82,10 @@ figure and the run that produced it (runs are described in `runs/`).
 | Slice cells (plan about 61,000) | size bar 78,000 | 60,706 synthesized | slice-s7 |
 | Spine cells (plan about 27,000) | size bar 42,000 | 26,634 synthesized, 41,387 final | cluster-e9 |
 | Slice utilization (plan measure) | 52 +/- 2% | 51.7% final | slice-r11, floorplan check |
-| Setup at SS, slice | >= 0 | +33.2 ps | slice-s10 |
-| Hold at FF, slice | >= 0 | +5.3 ps | slice-s10 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock check (28 without it) | slice-s11 (release run), slice-s10 |
-| Slice clock, pin to registers and SRAMs (SS) | <= 290 ps, spread <= 45 ps | 225.2 to 273.1 ps, spread 47.9 ps (1st to 99th percentile 39.5 ps) | slice-r11 (extracted) |
+| Setup at SS, slice | >= 0 | +31.3 ps (slice-e6); +33.2 ps (slice-e5, release 1.2) | slice-s12, slice-s10 |
+| Hold at FF, slice | >= 0 | +5.5 ps (slice-e6); +5.3 ps (slice-e5) | slice-s12, slice-s10 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock check, on slice-e6 and on slice-e5 | slice-s12, slice-s11 (release run) |
+| Slice clock, pin to registers and SRAMs (SS) | <= 290 ps, spread <= 45 ps | 225.0 to 267.5 ps, spread 42.5 ps (slice-e6); 225.2 to 273.1 ps, spread 47.9 ps (slice-e5) | slice-r12, slice-r11 (extracted) |
 | Setup at SS, cluster placed | >= -45 ps | +8.8 ps after repair | cluster-r6 |
 | Setup and hold, cluster after global-route repair | >= 0 | +14.9 ps, +10.1 ps | cluster-r9 |
 | Global routing overflow | 0 | slice 0, cluster 0 | slice-r9, cluster-r9 |
@@ -85,10 +93,10 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup and hold at the cluster, sign-off | >= 0 | +7.1 ps (SS); hold +3.1 ps (FF), +3.8 ps (TT), +5.0 ps (SS) | cluster-s11 |
 | Cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the lock check (29 without it) | cluster-s12 (release run), cluster-s11 (recorded) |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s10 |
-| Setup and hold, flat | >= 0 | func: -3.2 ps setup (SS, one input path), +3.1 ps hold (FF); shift: +30.4, +3.1 ps | flat-9, flat-10 (release run), `make flat_timing` |
-| Skew, flat | <= 100 ps | 85.4 ps over all registers and SRAM clock pins (SS), 83.0 ps (FF) | flat-9, flat-10 |
-| Insertion delay, flat | <= 600 ps | 638.0 ps (SS); 745.2 ps before the lanes | flat-9, flat-10, flat-7 |
-| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 360.4 to 375.7 ps, spread 15.3 ps; 457.3 to 479.2 ps before the lanes | cluster-r9 (extracted), cluster-r8 |
+| Setup and hold, flat | >= 0 | func: -68.4 ps setup (SS, one gate enable of cluster-e10), +3.1 ps hold (FF); release 1.2: -3.2 ps setup (one input path), +3.1 ps hold, shift +30.4, +3.1 ps | flat-11, flat-10 (release run), `make flat_timing` |
+| Skew, flat | <= 100 ps | 82.0 ps over all registers and SRAM clock pins (SS), 76.3 ps (FF); release 1.2: 85.4 ps, 83.0 ps | flat-11, flat-10 |
+| Insertion delay, flat | <= 600 ps | 609.8 ps (SS); release 1.2: 638.0 ps; 745.2 ps before the lanes | flat-11, flat-10, flat-7 |
+| Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 341.3 to 353.4 ps, spread 12.1 ps (columns); 360.4 to 375.7 ps (release 1.2); 457.3 to 479.2 ps before the lanes | cluster-r11, cluster-r9 (extracted), cluster-r8 |
 | Clock-pin slew at TT, slice | <= 60 ps | 27.2 ps at the registers (slice-s10); SRAM clock pins 55.2 ps at SS | slice-s10, slice-r11 |
 | Clock-pin slew at TT, cluster | <= 60 ps | 59.8 ps at the worst register clock pin, passed | cluster-s11 |
 | Port-register skew, cluster | <= 45.5 ps | within 45.45 ps of the mean register at SS, TT and FF, passed | cluster-s11 (clocks check) |
@@ -135,42 +143,34 @@ synthesis.
 
 ## Open items
 
-- The flat clock insertion is 638.0 ps at SS against 600 (flat-9). The
-  trunk in its M7 lane brings `core_clk` to the slice pins in 360.4 to
-  375.7 ps (cluster-r9) against the budget's 290: the lane probe without
-  neighbouring wires read 318 to 324 ps. Read wire by wire
-  (`scripts/lane_wires.py`), the routed lane nets left M7 where their spans
-  overlapped in one 0.57 um gcell column: `south_2` kept 58% of its wire on
-  M7 and `trunk_1` 74%, in 62 to 83 vias each, and those hops took 29 to
-  35 ps of wire against 11 to 23 in the probe. The flow now reserves each
-  lane's whole supply gap and gives every lane net a column of its own;
-  global routing of that has no overflow (cluster-g11), but no detailed
-  route of it has run (`runs/clock_columns.rst`). The extraction rules
-  hold one width for M7, so the wide trunk wire has the resistance of a
-  minimum-width one in sign-off's extraction (`runs/clock_lanes.rst`). An
-  inverter trunk, faster on an unbranched chain, was slower in the tree
-  (cluster-c18) and was dropped. The slice adds 225.2 to 273.1 ps.
-- Flat setup misses by 3.2 ps on one input path, `wl_credit` into the link
-  control's credit register (flat-9, flat-10), which has +18.5 ps in the
-  cluster's own timing. The input budgets count from the register nearest
-  the mean, which flat timing takes among the slice's registers, about
-  26 ps after the cluster's own reference register, a spine register: the tree
-  stage aimed the spine's groups at the slice pin plus the middle of the
-  slice model's clock tree path (191.0 to 245.0 ps), which is the slice
-  registers' mean for an ideal edge only. It now aims at the routed slice's
-  mean register arrival at each pin's slew (`flow/scripts/slice_clock.tcl`),
-  4.4 ps later on cluster-c17. The rest of the 26 ps was not decomposed
-  (the reference register is chosen nearest the mean at both corners at
-  once). The change has not been routed.
+- The flat clock insertion is 609.8 ps at SS against 600 (flat-11, on
+  slice-e6 and cluster-e10; 638.0 ps in release 1.2). With a gcell column
+  for each lane net the lane nets keep 89 to 99% of their wire on M7 and
+  bring `core_clk` to the slice pins in 341.3 to 353.4 ps (cluster-r11)
+  against the budget's 290; the north path passes seven buffers, 208 ps of
+  cells and 136 ps of wire, and the lane probe without neighbouring wires
+  read 318 to 324 ps. The extraction rules hold one width for M7, so the
+  wide trunk wire has the resistance of a minimum-width one in sign-off's
+  extraction (`runs/clock_lanes.rst`). An inverter trunk, faster on an
+  unbranched chain, was slower in the tree (cluster-c18) and was dropped.
+  The slice adds 225.0 to 267.5 ps (slice-r12).
+- Cluster-e10, the cluster routed with the columns, fails: its routed
+  repair leaves setup -68.4 ps on the gate enable of slice 7's collection
+  middle stage, whose 500 um path through five BUFx3 was routed largely on
+  M3 and took 126 ps more than on cluster-e9, and 532 ps of slew against
+  320 on one detoured net (`runs/clock_lift.rst`, section 4). The routed
+  repair only swaps flavours and cannot mend either. Whether the lanes'
+  reserved M7 caused the longer wires was not determined.
+- The `wl_credit` input path, -3.2 ps in release 1.2's flat timing, now has
+  its register beside the pin; flat-11 no longer lists it, but no passing
+  cluster has been built with it yet.
 - The tree stage still estimates the lane nets with the M5 clock values, so
-  every group and slice pin comes about 100 ps earlier routed than
-  estimated; the groups' error spread is 39.1 ps (cluster-r9), and the
-  routed repair balances them by flavour swaps.
-- The slice's clock (slice-r11) reaches its registers and SRAMs 225.2 to
-  273.1 ps after its pin at SS, within the budget's 290, with a spread of
-  47.9 ps against 45 (39.5 ps from the 1st to the 99th percentile). The
-  ingress FIFO's registers are the earliest and the transpose staging's the
-  latest (`runs/clock_closure.rst`).
+  every group and slice pin comes about 115 ps earlier routed than
+  estimated (cluster-c19 against cluster-r11: groups +106.9 to +145.3 ps,
+  a spread of 38.4 ps). With every clock net at the extracted M7 values
+  the same estimate reads the slice pins within -6.1 to +0.9 ps of routed
+  and the groups within -24.4 to +6.4 ps (30.8 ps); the flow does not use
+  that yet.
 - The release run took 320.2 minutes with the parallel schedule of
   `scripts/signoff.sh` (383 one step after another for release 1.1), over
   the four hours it was meant to fit in: the slice build, the cluster build
