@@ -228,7 +228,8 @@ changed in the same build.
    flat_timing: skew_ps                82.0
 
 Insertion fell from 638.0 to 609.8 ps (600 wanted) and skew from 85.4 to
-82.0 ps at SS. The latest sink is the slice's latest register behind the
+82.0 ps at SS (76.3 ps at FF). Hold at FF is +3.1 ps in both modes, and
+setup in shift mode +36.6 ps at SS. The latest sink is the slice's latest register behind the
 latest slice pin. The ``wl_credit`` input path no longer appears among the
 misses; the one miss at SS in func mode is the gate enable of section 4.
 
@@ -236,7 +237,7 @@ misses; the one miss at SS in func mode is the gate enable of section 4.
 =================================
 
 ``signoff run signoff/wdec_cluster.toml -j 8 --record`` on cluster-e10 fails
-two checks, the two misses of section 4:
+two checks, the two misses of section 4 (90 minutes for the whole run, beside flat timing and a routed ECO probe):
 
 ::
 
@@ -245,10 +246,13 @@ two checks, the two misses of section 4:
    FAIL  slack        29 of 30 items passed, 1229 s
          fail setup/func/SS: -0.068385 ns (at least 0), u_spine/gen_collect[7].u_capture/out_valid$_SDFF_PP0_/QN to u_spine/gen_collect[7].u_middle/u_gate/u_icg/ENA; 1 of 23463 endpoints miss, by 0.06839 ns in all
 
-Hold (the slack check's other 29 items), the grid, placement, the
-parasitics, the macros, the corners, equivalence, the crossings, gate-level
-simulation, the bench, coverage and mutants passed. The clock, routing,
-drop and DRC checks had not ended when this record was written.
+It ended ``SIGNOFF FAIL wdec_cluster (not signed off): 27 passed; failed:
+slack, electrical``. Hold (the slack check's other 29 items), the clocks
+(port registers and clock slew), routing, LVS, DRC, the static drop, the
+grid, placement, the parasitics, equivalence, the crossings, gate-level
+simulation, the bench, coverage and mutants passed. The run wrote its
+figures to ``signoff.csv``; the cluster's lines there were put back to
+those of cluster-s11, the last cluster that signed off.
 
 7. The tree stage's estimate against routing
 ============================================
@@ -280,9 +284,14 @@ and M5, are then underestimated. The flow was not changed.
 8. Not run or not read
 ======================
 
-* No routed ECO beyond the flavour swaps was tried on cluster-e10, so it is
-  not known whether resizing the enable's buffers and splitting the slow
-  net close the two misses.
+* A scratch routed ECO on cluster-e10's repaired database (``repair_design``
+  and ``repair_timing`` with its extraction, then legalisation and an
+  incremental global and detailed route of the touched nets) inserted 5
+  buffers for the slew and resized 20 cells, after which its own timing
+  read +7.6 ps of setup before routing. Its first detailed route was ended
+  by the kernel for memory beside the sign-off run; the second had not
+  finished when this record was written, so it is not known whether the
+  ECO closes the two misses once routed.
 * Whether the reserved M7 gaps pushed the enable's wires to M3 was not
   determined; the columns, the slice views and the placement changed
   together.
