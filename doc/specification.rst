@@ -1014,6 +1014,15 @@ RVT         paths with slack                                        none
 SLVT        only paths that need it                                 28% of cells
 ==========  ======================================================  =================
 
+Each level's routed repair times the routed layout from its own extraction.
+It first changes threshold flavours only, which keep every footprint and
+wire. The cluster's repair then resizes and buffers what flavours cannot
+mend: paths short of setup, and nets whose sinks see too much slew once
+detailed routing has detoured them. The new and resized cells are legalised
+with every other cell locked, and only their nets are routed again, with
+every other routed net held as fixed special wiring, so that the rest of the
+layout keeps its wires and the stage stays short.
+
 Hold-fix buffers stay within 10% of the standard-cell area. The slice's
 hand-off views (a LEF abstract, a Liberty timing model for each corner written
 in its own session from constraints without a driving cell, and GDS) feed the

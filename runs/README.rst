@@ -1040,3 +1040,48 @@ was not produced by that run.
      - --
      - --
      - ``clock_lift.rst`` (electrical: slew 532.2 ps on 3 pins; slack: the gate enable of cluster-e10)
+   * - eco-trials
+     - routed repair trials (scratch)
+     - +20.63 (held wires, before detour buffers)
+     - 0
+     - +3.09
+     - --
+     - 0 (router)
+     - --
+     - ``routed_eco.rst`` (a whole-database ECO route: 38.8 minutes and 27.9 GB for its first iteration, stopped; held wires: crash writing access points until they were cleared; one detoured net left at 327.2 ps)
+   * - cluster-e11
+     - routed repair with resizing and held-wire routing
+     - +20.70
+     - 0
+     - +3.09
+     - --
+     - 0 (router)
+     - 7,140.3 (41,538 cells)
+     - ``routed_eco.rst`` (2 detour buffers, 4 repair buffers, 29 resizes; 36 nets routed again in 13.3 minutes; no slew or capacitance violation)
+   * - flat-12
+     - flat timing
+     - +2.0 (func, SS)
+     - 0
+     - +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``routed_eco.rst`` (insertion 609.8 ps, skew 81.8 ps SS and 76.3 ps FF; shift +36.6 ps; the step fails on insertion alone)
+   * - cluster-s14
+     - sign-off with ``--record`` (stopped)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``routed_eco.rst`` (stopped after 37 minutes: electrical and slack failed only on their stale pending rows)
+   * - cluster-s15
+     - sign-off with ``--record`` (fails)
+     - +19.2 (SS)
+     - --
+     - +3.1 (FF)
+     - --
+     - 3 (M2.S.6, M3.S.6)
+     - --
+     - ``routed_eco.rst`` (27 checks passed; routing and DRC fail on three corner-spacing spots between a rerouted and a held net)

@@ -457,4 +457,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_swaps.odb
+
+# ----------------------------------------------------------------------------
+# Resizing and incremental routing
+# ----------------------------------------------------------------------------
+# In a session of its own (cluster_eco_route.tcl): timing in this session
+# after the swaps is not to be trusted (see above), and the swaps keep every
+# wire, so the parasitics of the routed database stand for the swapped one.
+exec env ECO_ODB=$build_dir/eco_swaps.odb ECO_SPEF=$build_dir/eco.spef ECO_OUT=$build_dir/eco.odb \
+    openroad -no_init -exit [file join [file dirname [file normalize [info script]]] cluster_eco_route.tcl] \
+    > $build_dir/logs/eco_route.log 2>@ stderr
+puts "eco: resized and routed again, see logs/eco_route.log"

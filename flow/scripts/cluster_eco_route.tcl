@@ -1,0 +1,271 @@
+# ============================================================================
+# cluster_eco_route.tcl
+# Routed repair of the cluster by resizing, buffering and held-wire routing
+# ============================================================================
+# Run by cluster_eco.tcl in a session of its own after the flavour swaps, on
+# the database that they wrote (ECO_ODB) and its extracted parasitics
+# (ECO_SPEF); it writes ECO_OUT. Flavour swaps keep every footprint and so
+# every wire, but they cannot mend a path whose wires are long and thin: on
+# cluster-e10 the enable of slice 7's collection middle-stage gate ran 500 um
+# through five SLVT BUFx3 on M3 and missed setup by 68.4 ps at SS after the
+# swaps, and two nets that detailed routing had detoured, each driven by a
+# BUFx24, gave their sinks 532 ps and 327 ps of slew against 320. Here:
+#   1. repair_design buffers the nets over the capacitance and wire length
+#      limits,
+#   2. a net whose sinks still see more than the slew bound by the
+#      extracted parasitics gets a buffer halfway from its driver to its
+#      worst sink: repair_design estimates a routed net by its straight
+#      line, so it does not see a detour,
+#   3. repair_timing resizes and buffers the paths with less than the setup
+#      margin, without cloning or pin swaps,
+#   4. the new and resized cells are legalised with every other cell locked,
+#   5. the nets of those cells lose their wires and are routed again, global
+#      then detailed, with every other net held as it is (below),
+#   6. the result is extracted in a child session and timed from that SPEF.
+#
+# Held wires: detailed_route on a routed database routes every net again (a
+# trial on cluster-e10 took 38 minutes and 27 GB for its first of many
+# iterations, for 34 changed nets). So every other routed net is held: its
+# shapes, read out by routed_wires.py, become special wires, which the
+# router takes as fixed obstacles, its own wire is detached and its guides
+# cleared, and the net is marked special; after routing, the special wires
+# go and the wires are attached again. The access points that the earlier
+# routing stored are cleared first: with them, the router crashed while
+# writing its own back.
+
+source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+read_db $::env(ECO_ODB)
+source $platform_dir/setRC.tcl
+source [file join [file dirname [info script]] cluster_rc.tcl]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+set eco_sdc [file normalize [file join [file dirname [info script]] ../../constraints/wdec_cluster_eco.sdc]]
+
+set ::clock_tree_built 1
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
+puts "eco_route: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# Location, orientation and master of every cell before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::before $name] && [dict get $::before $name] eq
+        [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]}]
+}
+
+# ----------------------------------------------------------------------------
+# Detoured nets
+# ----------------------------------------------------------------------------
+# Sinks are read by the extracted parasitics, before any edit. The buffer
+# takes the sinks over the bound; it stands halfway along the straight line
+# from the driver to the worst of them, so that each half is routed anew.
+proc detour_buffers {bound_ps cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set plans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+        set loads {}
+        set worst 0.0
+        set worst_iterm ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew <= $bound_ps} continue
+            lappend loads $pin
+            if {$slew > $worst} { set worst $slew; set worst_iterm $iterm }
+        }
+        if {![llength $loads]} continue
+        lassign [$driver getAvgXY] found dx dy
+        lassign [$worst_iterm getAvgXY] found sx sy
+        set x [expr {($dx + $sx) / 2.0 / $dbu}]
+        set y [expr {($dy + $sy) / 2.0 / $dbu}]
+        lappend plans [list [$net getName] $loads $x $y $worst]
+    }
+    set index 0
+    foreach plan $plans {
+        lassign $plan name loads x y worst
+        incr index
+        insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location [list $x $y] -buffer_name eco_detour_$index -net_name eco_detour_net_$index
+        puts [format "eco_route: net %s (%.1f ps of slew at %d sinks) buffered at (%.1f, %.1f)" \
+            $name $worst [llength $loads] $x $y]
+    }
+    return [llength $plans]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+# Delay cells (HB*) and the weakest sizes are kept out, as in synthesis:
+# without that, the first trial buffered the detoured net with five HB1xp67.
+# The setup margin covers the change of wire when the touched nets are
+# routed again: their old parasitics stand for them until then, and a new
+# buffer's nets have none.
+set setup_margin_ps 15
+set_dont_use [get_lib_cells {*/HB* */*xp*_ASAP7* */*x1p*_ASAP7*}]
+global_route -start_incremental
+set detoured [detour_buffers 300.0 BUFx4f_ASAP7_75t_SL]
+puts "eco_route: $detoured detoured nets buffered"
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
+repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_pin_swap
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set changed {}
+set touched {}
+foreach inst [$block getInsts] {
+    if {[unchanged $inst]} continue
+    lappend changed [$inst getName]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[lsearch -exact $touched $net] < 0} { lappend touched $net }
+    }
+}
+set removed 0
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco_route: [llength $changed] cells new, resized or moved, $removed removed, [llength $touched] nets routed again"
+foreach name $changed { puts "eco_route: changed $name [[[$block findInst $name] getMaster] getName]" }
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_route.rpt
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+# The shapes come from the database before the edits; a net whose wire was
+# destroyed above, or which repair removed, is not held.
+proc hold_routed_nets {block shapes_file} {
+    set tech [[$block getDataBase] getTech]
+    set handle [open $shapes_file r]
+    set held {}
+    set current ""
+    set skip 0
+    set count 0
+    while {[gets $handle line] >= 0} {
+        set fields [split $line " "]
+        set name [lindex $fields 0]
+        if {$name ne $current} {
+            set current $name
+            set net [$block findNet $name]
+            set skip [expr {$net eq "NULL" || [$net getWire] eq "NULL"}]
+            if {$skip} continue
+            set swire [odb::dbSWire_create $net ROUTED]
+            lappend held [list $net [$net getWire]]
+        }
+        if {$skip} continue
+        set what [lindex $fields 1]
+        if {[string index $what 0] eq "@"} {
+            set via_name [string range $what 1 end]
+            set via [$tech findVia $via_name]
+            if {$via eq "NULL"} { set via [$block findVia $via_name] }
+            if {$via eq "NULL"} { error "eco_route: no via $via_name" }
+            odb::dbSBox_create $swire $via [lindex $fields 2] [lindex $fields 3] NONE
+        } else {
+            set layer [$tech findLayer $what]
+            if {$layer eq "NULL"} { error "eco_route: no layer $what" }
+            lassign [lrange $fields 2 5] x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+        incr count
+    }
+    close $handle
+    foreach pair $held {
+        lassign $pair net wire
+        $wire detach
+        $net clearGuides
+        $net setSpecial
+    }
+    puts "eco_route: [llength $held] nets held with $count shapes"
+    return $held
+}
+
+proc release_routed_nets {held} {
+    foreach pair $held {
+        lassign $pair net wire
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        $wire attach $net
+    }
+    puts "eco_route: [llength $held] nets released"
+}
+
+exec openroad -python -no_init [file join [file dirname [file normalize [info script]]] routed_wires.py] \
+    $::env(ECO_ODB) $build_dir/eco_wires.txt >@ stdout 2>@ stderr
+set held [hold_routed_nets $block $build_dir/eco_wires.txt]
+
+set access_indices {}
+foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    if {$index >= 0 && $index ni $access_indices} { lappend access_indices $index }
+}
+foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        foreach index $access_indices { $master clearPinAccess $index }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+release_routed_nets $held
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    puts "eco_route: net [$net getName] has no wire"
+    incr unrouted
+}
+if {$unrouted} { error "eco_route: $unrouted nets without wire after routing" }
+write_db $::env(ECO_OUT)
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+annotate_from_child $::env(ECO_OUT) $build_dir/eco_route.spef
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $build_dir/eco_route.spef }
+puts "eco_route: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    > $reports/eco_route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    > $reports/eco_route_hold.rpt
