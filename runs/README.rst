@@ -1085,3 +1085,12 @@ was not produced by that run.
      - 3 (M2.S.6, M3.S.6)
      - --
      - ``routed_eco.rst`` (27 checks passed; routing and DRC fail on three corner-spacing spots between a rerouted and a held net)
+   * - cluster-e12
+     - routed repair with the nets near the change free (not finished)
+     - --
+     - --
+     - --
+     - --
+     - 1,946 after the router's first iteration
+     - --
+     - ``routed_eco.rst`` section 6 (4,403 nets free, 37,869 held; first iteration 25 minutes)

@@ -149,12 +149,24 @@ SLVT 16.60% of the cells (28% allowed); ``make cluster_scan_shift`` passed
 idle standard-cell power 5.54% of full load (spine 10.53%, each slice 5.08
 to 5.10%; 15% allowed).
 
-6. Next
-=======
+6. Nets near the change left to the router (cluster-e12, not finished)
+=======================================================================
 
-The held set is to leave out every net with a shape near the change (the
-guides of the nets to route and the changed cells, widened), so that the
-router moves those nets as regular wires and keeps every rule to them.
+The held set now leaves out every net with a shape near the change, so
+that the router moves those nets as regular wires and keeps every rule to
+them (``routed_wires.py`` takes a file of windows). A first version used
+the guides of the nets to route and the changed cells, widened by 2 um on
+every layer: it freed 16,475 of the 42,242 routed nets, and the router had
+done a tenth of its first iteration after 12 minutes (scratch, stopped).
+The version in the flow takes each guide on its own layer, widened by
+0.2 um (a via counts on its bottom and top layers), and the changed cells
+on M1 to M3 widened by 2 um: 623 windows, 4,403 nets free, 37,869 held.
+Rebuilt by ``make`` from the repair stage as cluster-e12, its detailed
+route took 25 minutes for its first iteration and ended it with 1,946
+violations, against 119 with every other net held; the run had not ended
+when this record was written, so whether the three spots are gone, and
+what the stage costs, are not known. Its sign-off was not run in this
+pass.
 
 7. Not run or not read
 ======================

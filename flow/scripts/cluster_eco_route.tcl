@@ -27,8 +27,8 @@
 # trial on cluster-e10 took 38 minutes and 27 GB for its first of many
 # iterations, for 34 changed nets). So every other routed net is held: its
 # shapes, read out by routed_wires.py, become special wires, which the
-# router takes as fixed obstacles, its own wire is detached and its guides
-# cleared, and the net is marked special; after routing, the special wires
+# router takes as fixed obstacles (nets near the change excepted, below),
+# its own wire is detached and its guides cleared, and the net is marked special; after routing, the special wires
 # go and the wires are attached again. The access points that the earlier
 # routing stored are cleared first: with them, the router crashed while
 # writing its own back.
@@ -166,7 +166,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_ro
 # Held wires
 # ----------------------------------------------------------------------------
 # The shapes come from the database before the edits; a net whose wire was
-# destroyed above, or which repair removed, is not held.
+# destroyed above, or which repair removed, is not held, nor a net with a
+# shape near the change (below).
 proc hold_routed_nets {block shapes_file} {
     set tech [[$block getDataBase] getTech]
     set handle [open $shapes_file r]
@@ -222,8 +223,40 @@ proc release_routed_nets {held} {
     puts "eco_route: [llength $held] nets released"
 }
 
+# Nets near the change are not held but left to the router, wires and
+# guides and all: the router does not keep the corner spacing of LEF58 rules
+# to special wires, and cluster-e11, routed with every other net held, left
+# three corner-spacing spots on M2 and M3 between a routed and a held net
+# (cluster-s15). The windows are the guides of the nets to route, each on
+# its own layer and widened by a little more than the rules' reach, and the
+# changed cells on M1 to M3, widened by two microns. Windows on every layer,
+# two microns wide, freed 16,475 nets, and the router had done a tenth of
+# its first iteration after 12 minutes (a trial, stopped).
+set dbu [$block getDbUnitsPerMicron]
+set guide_margin [expr {round(0.2 * $dbu)}]
+set cell_margin [expr {round(2.0 * $dbu)}]
+set handle [open $build_dir/eco_windows.txt w]
+set windows 0
+proc write_window {handle layer box margin} {
+    puts $handle "$layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    foreach guide [$net getGuides] {
+        write_window $handle [[$guide getLayer] getName] [$guide getBox] $guide_margin
+        incr windows
+    }
+}
+foreach name $changed {
+    foreach layer {M1 M2 M3} {
+        write_window $handle $layer [[$block findInst $name] getBBox] $cell_margin
+        incr windows
+    }
+}
+close $handle
+puts "eco_route: $windows windows around the change"
 exec openroad -python -no_init [file join [file dirname [file normalize [info script]]] routed_wires.py] \
-    $::env(ECO_ODB) $build_dir/eco_wires.txt >@ stdout 2>@ stderr
+    $::env(ECO_ODB) $build_dir/eco_wires.txt $build_dir/eco_windows.txt >@ stdout 2>@ stderr
 set held [hold_routed_nets $block $build_dir/eco_wires.txt]
 
 set access_indices {}

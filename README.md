@@ -167,7 +167,10 @@ synthesis.
   corner-spacing spots (one on M2, two on M3; M2.S.6 and M3.S.6 in the
   deck), each between a net that the routed
   repair routed again and a net that it held as special wiring: the router
-  does not keep those rules to special wires (`runs/routed_eco.rst`).
+  does not keep those rules to special wires (`runs/routed_eco.rst`). The
+  flow now leaves the nets near the change to the router (4,403 of them);
+  its rebuild (cluster-e12) had not finished detailed routing when this was
+  written, and it has no sign-off yet.
 - The `wl_credit` input path, -3.2 ps in release 1.2's flat timing, now has
   its register beside the pin; flat-12 meets setup (+2.0 ps at SS, on
   another input path), but no cluster built with it has signed off yet.
