@@ -1091,6 +1091,6 @@ was not produced by that run.
      - --
      - --
      - --
-     - 1,946 after the router's first iteration
+     - 6 after the router's sixth iteration (1,946 after its first)
      - --
-     - ``routed_eco.rst`` section 6 (4,403 nets free, 37,869 held; first iteration 25 minutes)
+     - ``routed_eco.rst`` section 6 (4,403 nets free, 37,869 held; first iteration 25 minutes; not finished)

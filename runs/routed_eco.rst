@@ -163,8 +163,9 @@ The version in the flow takes each guide on its own layer, widened by
 on M1 to M3 widened by 2 um: 623 windows, 4,403 nets free, 37,869 held.
 Rebuilt by ``make`` from the repair stage as cluster-e12, its detailed
 route took 25 minutes for its first iteration and ended it with 1,946
-violations, against 119 with every other net held; the run had not ended
-when this record was written, so whether the three spots are gone, and
+violations, against 119 with every other net held; later iterations left
+1,322, 1,317, 23, 7 and 6 (about 55 minutes in all by then). The run had
+not ended when this record was written, so whether the three spots are gone, and
 what the stage costs, are not known. Its sign-off was not run in this
 pass.
 
