@@ -93,8 +93,8 @@ the design was changed where the case held. Testbench runs are named by their
        hung. Completing it at once left a request that ran after the reset.
      - minor
      - The core reset is synchronized into the APB domain. While it is seen
-       there, core-domain accesses complete at once with ``apb_pslverr`` and
-       are dropped, and the core side ignores a request until it has seen the
+       there, core-domain accesses complete with one wait state and
+       ``apb_pslverr`` and are dropped, and the core side ignores a request until it has seen the
        request low after its reset.
      - ``resets`` (core reset in mid-traffic, accesses during it and in the
        first cycle after it); ``apb``

@@ -11,10 +11,10 @@ link. Control is an APB3 slave on its own clock. Every input goes straight to a
 register near its pin, and every output leaves from one. The ports are listed
 below.
 
-=========================  =====  =========  ==========  =========================================
+=========================  =====  =========  ==========  =================================================
 Port                       Dir    Edge       Clock       Function
-=========================  =====  =========  ==========  =========================================
-``core_clk``               in     south                  core clock, 1.1 GHz in mode ``func``
+=========================  =====  =========  ==========  =================================================
+``core_clk``               in     south                  core clock, 400 MHz to 1.1 GHz in mode ``func``
 ``core_rst_n``             in     south      async       core reset, active low
 ``s_axis_tdata[255:0]``    in     north      core_clk    stream data
 ``s_axis_tdest[2:0]``      in     north      core_clk    target slice of the beat
@@ -39,7 +39,7 @@ Port                       Dir    Edge       Clock       Function
 ``scan_en``                in     north      both        scan shift enable, opens every clock gate
 ``scan_in[16:0]``          in     north      both        chains 0 to 15 on core_clk, 16 on apb_pclk
 ``scan_out[16:0]``         out    north      both        chain outputs, 0 before scan insertion
-=========================  =====  =========  ==========  =========================================
+=========================  =====  =========  ==========  =================================================
 
 A stream beat is transferred in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. The stream has no byte qualifiers, and every
@@ -92,13 +92,15 @@ beats with one ``tdest`` up to and including the beat with ``s_axis_tlast``.
 Beats of packets for different slices may interleave beat by beat, while the
 beats of one slice form one packet at a time, in order. The first beat of a
 packet is its header, and ``tdata[3:0]`` of the header gives its type.
+An ERRORS bit is set when the spine finds the error, which for an invalid or
+overlong packet is before its last beat.
 
 ============  ============  ==========================================================
 Type          Packet        Handling
 ============  ============  ==========================================================
 1             block         header and exactly 32 data beats
 2             sign          header and at least one data beat
-other         invalid       the whole packet is dropped and ERRORS[8] is set
+other         invalid       the whole packet is dropped and ERRORS[8] alone is set
 ============  ============  ==========================================================
 
 3.2 Header fields
@@ -132,7 +134,9 @@ The spine keeps the header, sends the 128 bitstream words to the slice, and at
 packet with fewer than 32 data beats sends its words and then a descriptor
 with type 0. A packet with more than 32 data beats sends the words of the
 first 32, drops the rest and sends a descriptor with type 0. In both cases
-ERRORS[k] is set for slice k and the block gives no output.
+ERRORS[k] is set for slice k and the block gives no output. An ERRORS bit is
+set when the spine finds the error, which for an invalid or overlong packet is
+before its last beat.
 
 3.4 Sign packet
 ---------------
@@ -151,8 +155,8 @@ The cluster needs 131 bits of input per cycle at full rate (the specification,
 section 4.1), about 55% of the beat rate. The stream waits whenever the beat
 at the head of the skid register is for a slice whose holding buffer is full,
 and then every slice waits. A slice fed alone takes at least two beats per
-holding-buffer credit loop, 14 cycles for the southmost row (the
-specification, section 4.1). A slice with one block
+holding-buffer credit loop on average over a packet, 14 cycles for the
+southmost row (the specification, section 4.1). A slice with one block
 decoding and one committed takes no further bitstream words until a bank
 frees, so about five beats of a third block fill its FIFO, serializer and
 holding buffer, and its next beat holds the stream.
@@ -183,7 +187,7 @@ Offset    Name        Access  Domain  Reset         Fields
 0x00      ID          RO      APB     0x57444301    identification
 0x04      SCRATCH     RW      APB     0x00000000    free for software
 0x08      STATUS      RO      core    0x000110FF    [7:0] slice k idle, [15:8] link credits in
-                                                    hand, [16] stream ready
+                                                    hand, [16] stream ready (``s_axis_tready``)
 0x0C      BLOCKS      RO      core    0x00000000    blocks delivered on the link (segments with
                                                     last, all slices), wraps at 2^32
 0x10      ERRORS      RW1C    core    0x00000000    [7:0] packet error of slice k, [8] invalid
@@ -200,10 +204,10 @@ with ``apb_pslverr`` and reads 0. A write to ID, STATUS, BLOCKS or RESET is
 ignored and completes without error. Writing 1 to an ERRORS bit clears it.
 Unused bits read 0, and a write returns 0 on ``apb_prdata``.
 
-While RESET[0] is 1, an access to STATUS, BLOCKS or ERRORS completes at once
-with ``apb_pslverr``, reads 0 and has no effect. A core-domain access that is
-waiting for the crossing when the core reset starts completes the same way.
-Accesses to ID, SCRATCH and RESET work as usual during a core reset.
+While RESET[0] is 1, an access to STATUS, BLOCKS or ERRORS completes with one
+wait state and ``apb_pslverr``, reads 0 and has no effect. A core-domain access
+that is waiting for the crossing when the core reset starts completes the same
+way. Accesses to ID, SCRATCH and RESET work as usual during a core reset.
 
 5. Slice words
 ==============
@@ -245,7 +249,8 @@ Field                         Meaning
 ============================  ====================================================
 ``wl_valid``                  at least one segment of the beat is valid
 ``wl_seg_valid[k]``           slice k answered with a segment
-``wl_seg_last[k]``            that segment is segment 511 of its block
+``wl_seg_last[k]``            that segment is segment 511 of its block, 0 when
+                              ``wl_seg_valid[k]`` is 0
 ``wl_data[128k+127:128k]``    segment of slice k, undefined when not valid
 ============================  ====================================================
 
@@ -315,8 +320,8 @@ release answered empty                            No beat is sent and the credit
                                                   segments.
 segment pushed as a release samples the FIFO      Order free. The segment goes out with this release or a later
                                                   one, never twice and never lost.
-APB access during a core reset                    Core-domain registers complete at once with ``apb_pslverr``
-                                                  and the access is dropped. APB-domain registers work as usual.
+APB access during a core reset                    Core-domain registers complete with one wait state and
+                                                  ``apb_pslverr``, and the access is dropped. APB-domain registers work as usual.
 APB access just after a core reset                ``apb_pslverr`` until RESET[0] reads 0, about two ``apb_pclk``
                                                   cycles after ``core_rst_n`` rises.
 core-domain access during an APB reset            Carried out at most once, and before ``apb_presetn`` rises.
@@ -338,13 +343,24 @@ Port                                                During core reset           
 ``s_axis_tready``                                   0                                     1 once every slice reset has ended
 ``wl_valid``, ``wl_seg_valid``                      0                                     0 until the first block is released
 ``wl_credit``                                       ignored                               counted, with 16 credits in hand
-``apb_pready``, ``apb_pslverr``                     core registers complete at once with  as usual once RESET[0] reads 0
-                                                    an error, APB registers as usual
+``apb_pready``, ``apb_pslverr``                     core registers complete with one      as usual once RESET[0] reads 0
+                                                    wait state and an error, APB
+                                                    registers as usual
 slice ``in_credit``, ``out_valid``, ``out_avail``   0                                     0 until words or segments arrive
 slice ``idle``                                      0                                     1 with nothing queued
 ==================================================  ====================================  ====================================
 
-During an APB reset no APB transfer completes and the core domain runs on.
-After it, SCRATCH reads 0 and the first access in the first cycle after
-``apb_presetn`` rises is handled normally. ``scan_out`` is 0 in the RTL, before
+The values during a core reset hold from at most six core_clk cycles after
+``core_rst_n`` falls at the cluster's own ports (synchronizer 2 + 1, reset
+pipeline 2, ``s_axis_tready`` register 1) and from at most eight at the slice
+ports (synchronizer 2 + 1, reset pipeline 3, slice reset register 1, port
+register 1). Core-domain accesses complete with an error from the fifth
+apb_pclk cycle after the fall (synchronizer 2 + 1, ready register 1).
+
+From the fifth apb_pclk cycle after ``apb_presetn`` falls no APB transfer
+completes (synchronizer 2 + 1, ready register 1), and the core domain runs on.
+After the APB reset, SCRATCH reads 0 and the first access in the first cycle
+after ``apb_presetn`` rises is handled normally. An access whose setup phase
+falls within two apb_pclk cycles after ``apb_presetn`` rises takes one more wait
+state. ``scan_out`` is 0 in the RTL, before
 scan insertion.

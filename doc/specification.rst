@@ -463,17 +463,16 @@ therefore
 
    L_hold = 1 + D_i + 4 + 1 + U_i
 
-cycles. D_i = 4 - i is the dispatch bus latency to row i (one register per
-row passed, row 0 at the south), 4 is the serializer's drain time at one word
-per cycle, 1 is the return register beside the holding buffer, and
-U_i = 4 - i is the credit return latency up the same rows. A source that
-interleaves the eight slices beat by beat sends each slice one beat in eight
-cycles, so two credits sustain it while L_hold <= 16. The longest loop, for
-row 0, is 14 cycles, so a slice fed alone takes at least two beats in 14
-cycles. The slice word
-credit loop (serializer register, slice port register, FIFO, ``in_credit``
-register and counter) is about six cycles against eight credits, so the
-serializer can send one word per cycle.
+cycles. D_i = 4 - i is the dispatch bus latency to row i (one register per row
+passed, row 0 at the south), 4 is the serializer's drain time at one word per
+cycle, 1 is the return register beside the holding buffer, and U_i = 4 - i is
+the credit return latency up the same rows. A source that interleaves the
+eight slices beat by beat sends each slice one beat in eight cycles, so two
+credits sustain it while L_hold <= 16. The longest loop, for row 0, is 14
+cycles, so a slice fed alone takes at least two beats per 14 cycles on average
+over a packet. The slice word credit loop (serializer register, slice port
+register, FIFO, ``in_credit`` register and counter) is about six cycles
+against eight credits, so the serializer can send one word per cycle.
 
 4.2 Output collection
 ---------------------
@@ -575,10 +574,10 @@ The APB3 register file runs on ``apb_pclk``. Registers of the core domain are
 reached through a four-phase request and acknowledge crossing, whose request
 and acknowledge pass two-flop synchronizers while the data they qualify is
 held stable. The core reset is also synchronized into the APB domain. While it
-is seen there, every access to a core-domain register completes at once with
-``apb_pslverr`` and is dropped. The core side ignores a request until it has
-seen the request low after its reset ends, so no access made before or during
-a core reset is carried out after it.
+is seen there, every access to a core-domain register completes with one wait
+state and ``apb_pslverr`` and is dropped. The core side ignores a request
+until it has seen the request low after its reset ends, so no access made
+before or during a core reset is carried out after it.
 
 5. Clocks, modes and resets
 ===========================
@@ -596,6 +595,17 @@ core_clk      ``func``     1.1 GHz            0.909 ns
 core_clk      ``shift``    200 MHz            5.0 ns
 apb_pclk      both         200 MHz            5.0 ns
 ============  ===========  =================  =================
+
+In mode ``func`` core_clk runs at 400 MHz to 1.1 GHz. The lower bound comes
+from the APB crossing after a core reset. Its core side leaves reset and arms
+for a request at most seven core_clk cycles after ``core_rst_n`` rises
+(synchronizer 2 + 1, reset pipeline 3, arming edge 1). The APB domain can
+raise its first request three apb_pclk cycles after the rise (synchronizer 2,
+start of the transfer 1), and the request reaches the core side one core_clk
+cycle later. A request that arrives before the core side is armed is ignored
+until it falls, and the access never completes. Six core_clk cycles must
+therefore fit in three apb_pclk cycles, so core_clk runs at least twice as fast
+as apb_pclk.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Cells and nets carry 5%
 on-chip variation and the SRAMs 10%, because they have only a typical view.
@@ -630,9 +640,8 @@ The core items add up to about 7 cycles before every register behind the slice
 gates has seen reset. The remaining cycles of the 32 cover the pipelines whose
 contents are cleared by reset valid bits rather than by their own reset. The
 RTL must leave no state that needs more than 32 cycles to clear, and the reset
-tests run at exactly these lengths. At the nominal clocks the 32 core cycles
-(29 ns at 1.1 GHz, 160 ns at 200 MHz) are the longer condition, and the APB
-condition matters only for a slower core clock.
+tests run at exactly these lengths. The 32 core cycles are the longer condition
+unless apb_pclk runs below one eighth of core_clk.
 
 A core reset alone clears every core-domain control register: the skid
 register, holding buffers, serializers, slice FIFOs and bank states, the block
@@ -649,8 +658,9 @@ emptied in the same reset and must have no credit pulse in flight when
 No port accepts a transfer while the logic behind it is in reset. During a
 core reset ``s_axis_tready`` is low, ``wl_credit`` is ignored, the spine sends
 no slice word and no release, and every slice holds ``in_credit``,
-``out_valid`` and ``out_avail`` low. During an APB reset no APB transfer
-completes.
+``out_valid`` and ``out_avail`` low. From the fifth apb_pclk cycle after
+``apb_presetn`` falls no APB transfer completes (synchronizer 2 + 1, ready
+register 1).
 
 An APB reset alone clears the APB register file and the crossing's request.
 The core domain keeps decoding and streaming. A core-domain access in flight
