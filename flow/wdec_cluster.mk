@@ -41,8 +41,14 @@ CLUSTER_ENV = $(CLUSTER_ENV_BASE) \
     SLICE_POWER=$(CURDIR)/$(SLICE_DIR)/reports/power.rpt \
     TOP_LAYER=M7 PLACE_DENSITY=0.60
 
+# The detailed route and the routed repair run with nothing else beside them
+# in a sign-off build, so they take twelve threads. Like FLOW_THREADS, the
+# count is part of their stamps.
+ROUTE_THREADS ?= 12
+cluster_route_stages  := route eco
 cluster_placed_stages := synth scan floorplan macros pins pdn place repair detail
-cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),$(CLUSTER_ENV))
+cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),$(CLUSTER_ENV)) \
+    $(if $(filter $(1),$(cluster_route_stages)),THREADS=$(ROUTE_THREADS))
 
 CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
 CLUSTER_COMMON := flow/scripts/views.tcl $(CLUSTER_SDC)
