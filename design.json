@@ -76,7 +76,8 @@
       "+test=sign_reuse",
       "+test=malformed",
       "+test=back_to_back",
-      "+test=slow_link"
+      "+test=slow_link",
+      "+test=status_idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -328,11 +328,20 @@ module wdec_slice #(
   // Slice gate enable and idle (ungated)
   // ==========================================================================
 
+  logic slice_holds;
   logic slice_active;
   logic back_active;
 
+  // A slice holds work while a word waits in its port register or FIFO, or
+  // the ingress, sign store, bitstream buffer, datapath or output FIFO is
+  // busy. A pending release is not work held: the link control sends each
+  // release to all eight slices at once. The gate must still open for it,
+  // because the released segment is read from the gated output FIFO, so the
+  // enable takes the release and idle does not.
   assign back_active  = row_busy | transpose_busy | col_busy | egress_busy | release_pending;
-  assign slice_active = port_valid | fifo_occupied | ingress_busy | signs_busy | bitbuf_busy | back_active;
+  assign slice_holds  = port_valid | fifo_occupied | ingress_busy | signs_busy | bitbuf_busy |
+                        row_busy | transpose_busy | col_busy | egress_busy;
+  assign slice_active = slice_holds | release_pending;
 
   // The enable is registered, so the gate opens one cycle after a word or a
   // release reaches its port register. The FIFO write and the release
@@ -342,7 +351,7 @@ module wdec_slice #(
   end
 
   always_ff @(posedge clk) begin
-    idle <= ~rst & ~slice_active & (fill_count == 8'd0);
+    idle <= ~rst & ~slice_holds & (fill_count == 8'd0);
   end
 
   // scan chains are stitched after synthesis

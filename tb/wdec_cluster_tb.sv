@@ -80,6 +80,15 @@ module wdec_cluster_tb;
   localparam int          CREDIT_PROMPT      = 0;
   localparam int          CREDIT_BURSTY      = 1;
   localparam int          CREDIT_SLOW        = 2;
+  localparam int          CREDIT_DELAYED     = 3;
+
+  // Delayed receiver: each credit returns 1 to CREDIT_DELAY_MAX cycles after its beat, in beat order
+  localparam int          CREDIT_DELAY_MAX   = 4;
+
+  // STATUS reads while slice 0 alone streams, from its segment STATUS_READ_START on
+  localparam int          STATUS_PASSES      = 3;
+  localparam int          STATUS_READ_START  = 100;
+  localparam int          STATUS_MIN_READS   = 8;
 
   // Slow receiver: one credit every SLOW_CREDIT_PERIOD cycles while some slice's output is in the
   // last SLOW_SEGMENTS segments of a block. The slices then stall for most of each block end, long
@@ -316,6 +325,7 @@ module wdec_cluster_tb;
   // traffic control, set by the test program
   logic                   traffic_enable;
   logic                   loop_mode;
+  int                     case_passes;
   logic                   finish_request;
   logic                   paced_mode;
   int                     gap_percent;
@@ -363,6 +373,7 @@ module wdec_cluster_tb;
   int                     pause_left;
   int                     last_credit_cycle;
   int                     slow_credits;
+  int                     credit_due     [$];
   int                     segments_in_cycle [CYCLE_LOG_DEPTH];
   int                     full_rate_cycles;
   real                    cycle_start_ns;
@@ -391,11 +402,11 @@ module wdec_cluster_tb;
       else if (loop_mode)
         beat_limit[k] = (beat_count[k] == 0) ? 0 : 32'h7FFF_FFFF;
       else
-        beat_limit[k] = beat_count[k];
+        beat_limit[k] = case_passes * beat_count[k];
       if (!slice_enable[k])
         segment_target[k] = 0;
       else
-        segment_target[k] = loop_mode ? 32'h7FFF_FFFF : segment_count[k];
+        segment_target[k] = loop_mode ? 32'h7FFF_FFFF : case_passes * segment_count[k];
     end
     round_robin = 0;
     bunch_left = 0;
@@ -410,6 +421,7 @@ module wdec_cluster_tb;
     pause_left = 0;
     last_credit_cycle = 0;
     slow_credits = 0;
+    credit_due.delete();
   endfunction
 
   // close the current pass of every slice so that the run can end
@@ -659,6 +671,13 @@ module wdec_cluster_tb;
             check_segment(k);
             segments_now++;
           end
+        if (credit_mode == CREDIT_DELAYED) begin
+          int due;
+          due = core_cycle + random_range(0, CREDIT_DELAY_MAX - 1);
+          if (credit_due.size() > 0 && due <= credit_due[$])
+            due = credit_due[$] + 1;
+          credit_due.push_back(due);
+        end
       end
       if (core_cycle < CYCLE_LOG_DEPTH)
         segments_in_cycle[core_cycle] = segments_now;
@@ -690,6 +709,12 @@ module wdec_cluster_tb;
           credits_returned++;
           wl_credit <= 1'b1;
         end
+      end else if (credit_due.size() > 0 && credit_due[0] <= core_cycle && credit_mode == CREDIT_DELAYED
+                   && !credit_hold) begin
+        void'(credit_due.pop_front());
+        receiver_fill--;
+        credits_returned++;
+        wl_credit <= 1'b1;
       end else if (receiver_fill > 0 && credit_mode == CREDIT_SLOW && !credit_hold
                    && (!slow_zone() || core_cycle - last_credit_cycle >= SLOW_CREDIT_PERIOD)) begin
         if (slow_zone())
@@ -878,7 +903,7 @@ module wdec_cluster_tb;
       fail($sformatf("write of %s took %0d wait states", register_name(address), result.wait_states));
   endtask
 
-  // Core-domain access while the core domain is in reset: completes at once with pslverr
+  // Core-domain access while the core domain is in reset: completes with one wait state and pslverr
   task automatic expect_refused(input logic write, input logic [7:0] address);
     apb_result_t result;
     apb_transfer(write, address, 32'hFFFF_FFFF, result);
@@ -1179,6 +1204,117 @@ module wdec_cluster_tb;
     check_quiet_registers(expected_errors, expected_blocks);
   endtask
 
+  // Both resets from power-up at their minimum lengths
+  task automatic minimum_reset();
+    core_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    fork
+      begin
+        fork
+          repeat (CORE_RESET_CYCLES - 1) @(posedge core_clk);
+          repeat (APB_RESET_CYCLES) @(posedge apb_pclk);
+        join
+        release_core_reset();
+      end
+      begin
+        repeat (APB_RESET_CYCLES - 1) @(posedge apb_pclk);
+        release_apb_reset();
+      end
+    join
+  endtask
+
+  // Slice idle bits while slice 0 alone streams. The link control sends every release to all
+  // eight slices, so the seven empty slices must read idle through the whole stream.
+  task automatic run_status_idle();
+    apb_result_t result;
+    logic [31:0] values [$];
+    logic [7:0]  others;
+    int          start;
+    int          blocks;
+    int          stream_reads;
+    int          busy_reads;
+    int          wrong_reads;
+    load_case(case_name == "" ? "smoke" : case_name);
+    slice_enable = '0;
+    slice_enable[SINGLE_SLICE] = 1'b1;
+    case_passes = STATUS_PASSES;
+    credit_mode = CREDIT_DELAYED;
+    minimum_reset();
+    wait_core_out_of_reset();
+
+    start = core_cycle;
+    while (s_axis_tready !== 1'b1) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 1000) begin
+        fail("s_axis_tready still low 1000 cycles after the resets");
+        finish_run();
+      end
+    end
+    expect_read(ADDRESS_STATUS, STATUS_IDLE);
+
+    // reads until the last segment is on the link
+    start_traffic();
+    while (segments_seen[SINGLE_SLICE] < STATUS_READ_START) begin
+      @(posedge core_clk);
+      if (core_cycle - traffic_start_cycle > 4000) begin
+        fail($sformatf("slice %0d: %0d segments after 4000 cycles", SINGLE_SLICE, segments_seen[SINGLE_SLICE]));
+        finish_run();
+      end
+    end
+    others = ~(8'(1) << SINGLE_SLICE);
+    stream_reads = 0;
+    busy_reads = 0;
+    wrong_reads = 0;
+    while (segments_seen[SINGLE_SLICE] < segment_target[SINGLE_SLICE]) begin
+      apb_read(ADDRESS_STATUS, result);
+      if (result.aborted || result.slave_error) begin
+        fail("STATUS read during the stream failed");
+        continue;
+      end
+      if (values.size() == 0 || values[$] != result.read_data)
+        values.push_back(result.read_data);
+      if ((result.read_data[7:0] & others) != others) begin
+        wrong_reads++;
+        if (wrong_reads <= 4)
+          fail($sformatf("STATUS %08h at segment %0d of slice %0d: idle bits %08b, and only slice %0d holds work",
+                         result.read_data, segments_seen[SINGLE_SLICE], SINGLE_SLICE, result.read_data[7:0],
+                         SINGLE_SLICE));
+      end
+      if (result.read_data[15:8] > LINK_CREDITS || result.read_data[31:17] != '0)
+        fail($sformatf("STATUS during the stream: %08h", result.read_data));
+      if (segments_seen[SINGLE_SLICE] < segment_target[SINGLE_SLICE]) begin
+        stream_reads++;
+        if (!result.read_data[SINGLE_SLICE])
+          busy_reads++;
+      end
+      wait_core(random_range(0, 7));
+    end
+    note($sformatf("%0d STATUS reads during the stream, %0d with slice %0d busy, values read:%s", stream_reads,
+                   busy_reads, SINGLE_SLICE, status_values(values)));
+    if (wrong_reads > 0)
+      fail($sformatf("%0d STATUS reads showed an empty slice busy", wrong_reads));
+    if (stream_reads < STATUS_MIN_READS)
+      fail($sformatf("only %0d STATUS reads during the stream, below %0d", stream_reads, STATUS_MIN_READS));
+    if (busy_reads == 0)
+      fail($sformatf("STATUS never showed slice %0d busy during its stream", SINGLE_SLICE));
+
+    // all eight idle once drained
+    wait_traffic_done(20000);
+    blocks = 0;
+    for (int i = 0; i < segment_count[SINGLE_SLICE]; i++)
+      if (segment_memory[segment_base[SINGLE_SLICE] + i][128])
+        blocks++;
+    check_quiet_registers(9'd0, STATUS_PASSES * blocks);
+  endtask
+
+  function automatic string status_values(input logic [31:0] values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, $sformatf(" %08h", values[i])};
+    return text;
+  endfunction
+
   function automatic logic paced_all_sent();
     for (int k = 0; k < SLICES; k++)
       if (block_end[k].size() > 0 && paced_block[k] < 2 * block_end[k].size() - 1)
@@ -1433,7 +1569,7 @@ module wdec_cluster_tb;
     fail("RESET still shows the core domain in reset");
   endtask
 
-  // Long core reset: core-domain accesses during it complete at once with pslverr
+  // Long core reset: core-domain accesses during it complete with one wait state and pslverr
   task automatic long_core_reset();
     apb_result_t result;
     wait_core(random_range(100, 900));
@@ -1559,6 +1695,7 @@ module wdec_cluster_tb;
     cycle_start_ns = 0.0;
     traffic_enable = 1'b0;
     loop_mode = 1'b0;
+    case_passes = 1;
     finish_request = 1'b0;
     paced_mode = 1'b0;
     gap_percent = 0;
@@ -1626,6 +1763,7 @@ module wdec_cluster_tb;
       "apb":          run_apb();
       "back_to_back": run_back_to_back();
       "slow_link":    run_slow_link();
+      "status_idle":  run_status_idle();
       "smoke", "sign_reuse", "malformed": run_case(case_name == "" ? test_name : case_name);
       default:        fail({"unknown test ", test_name});
     endcase
