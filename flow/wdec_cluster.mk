@@ -47,8 +47,7 @@ CLUSTER_ENV = $(CLUSTER_ENV_BASE) \
 ROUTE_THREADS ?= 12
 cluster_route_stages  := route eco
 cluster_placed_stages := synth scan floorplan macros pins pdn place repair detail
-cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),$(CLUSTER_ENV)) \
-    $(if $(filter $(1),$(cluster_route_stages)),THREADS=$(ROUTE_THREADS))
+cluster_env = $(if $(filter $(1),$(cluster_placed_stages)),$(CLUSTER_ENV_PLACE),$(CLUSTER_ENV))$(if $(filter $(1),$(cluster_route_stages)), THREADS=$(ROUTE_THREADS))
 
 CLUSTER_SDC    := constraints/wdec_cluster.sdc constraints/wdec_cluster_flow.sdc constraints/wdec_derate.sdc
 CLUSTER_COMMON := flow/scripts/views.tcl $(CLUSTER_SDC)
