@@ -62,6 +62,13 @@ set ::clock_tree_built 1
 read_sdc $root/constraints/wdec_cluster_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The cluster constraints name no SRAM, and the SRAMs have a typical view
+# only, so they take the slice's derate of twice the cell derate here.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram7_128x64}]
+if {[llength $sram_cells] != 2} { fail "[llength $sram_cells] of 2 SRAM library cells found" }
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
 # In mode shift scan_en holds every clock gate open, and OpenSTA passes no
 # edge through a gate whose test enable is a constant, so the registers
 # behind the gates had no clock (flat-3). The constant goes on the scan
@@ -77,13 +84,18 @@ if {$mode eq "shift"} {
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-set check [expr {$corner eq "fast" ? "min" : "max"}]
-set worst [worst_slack -$check]
-set tns   [total_negative_slack -$check]
-set violators [llength [lsearch -all -inline -not [lmap path [find_timing_paths -path_delay $check \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] { get_property $path slack }] {}]]
-report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap input_pins} -digits 1 > $report_dir/paths_${mode}_$corner.rpt
+# Setup and hold are both judged at each corner.
+set slack_figures {}
+foreach check {max min} {
+    set name [dict get {max setup min hold} $check]
+    set worst [worst_slack -$check]
+    set tns   [total_negative_slack -$check]
+    set violators [llength [lsearch -all -inline -not [lmap path [find_timing_paths -path_delay $check \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] { get_property $path slack }] {}]]
+    dict set slack_figures $name [list $worst $tns $violators]
+    report_checks -path_delay $check -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins} -digits 1 > $report_dir/paths_${mode}_${corner}_$name.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrivals
@@ -214,21 +226,22 @@ foreach cell [get_cells -hierarchical *] {
         if {![regexp "u_spine/$pattern" [string map {\\ {}} $name] -> slice]} continue
         set pin [get_pins -quiet $name/D]
         if {$pin eq ""} continue
-        set slack [get_property $pin slack_$check]
-        if {![string is double -strict $slack]} continue
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold]} continue
         set key "$stage $slice"
-        if {![dict exists $stage_slack $key]} { dict set stage_slack $key [list 0 1e9] }
-        lassign [dict get $stage_slack $key] count low
-        dict set stage_slack $key [list [incr count] [expr {min($low, $slack)}]]
+        if {![dict exists $stage_slack $key]} { dict set stage_slack $key [list 0 1e9 1e9] }
+        lassign [dict get $stage_slack $key] count setup_low hold_low
+        dict set stage_slack $key [list [incr count] [expr {min($setup_low, $setup)}] [expr {min($hold_low, $hold)}]]
     }
 }
 if {[dict size $stage_slack] != 32} { fail "[dict size $stage_slack] of 32 collection stage groups found" }
 set out [open $report_dir/collection_${mode}_$corner.txt w]
-puts $out [format "%-8s %5s %10s %14s" stage slice registers worst_${check}_ps]
+puts $out [format "%-8s %5s %10s %12s %12s" stage slice registers setup_ps hold_ps]
 foreach {stage pattern} $stages {
     for {set slice 0} {$slice < 8} {incr slice} {
-        lassign [dict get $stage_slack "$stage $slice"] count low
-        puts $out [format "%-8s %5d %10d %14.1f" $stage $slice $count $low]
+        lassign [dict get $stage_slack "$stage $slice"] count setup_low hold_low
+        puts $out [format "%-8s %5d %10d %12.1f %12.1f" $stage $slice $count $setup_low $hold_low]
     }
 }
 close $out
@@ -237,17 +250,27 @@ close $out
 # Summary
 # ----------------------------------------------------------------------------
 set summary [open $report_dir/summary_${mode}_$corner.txt w]
-foreach {label value} [list \
-    check $check worst_slack_ps [format %.1f $worst] tns_ps [format %.1f $tns] \
-    violating_endpoints $violators clock_sinks [llength $sinks] unclocked_sinks $unclocked \
+set lines {}
+dict for {name figures} $slack_figures {
+    lassign $figures worst tns violators
+    lappend lines ${name}_worst_slack_ps [format %.1f $worst] ${name}_tns_ps [format %.1f $tns] \
+        ${name}_violating_endpoints $violators
+}
+foreach {label value} [list {*}$lines \
+    clock_sinks [llength $sinks] unclocked_sinks $unclocked \
     earliest_ps [format "%.1f %s" [lindex $earliest 1] [lindex $earliest 0]] \
     latest_ps [format "%.1f %s" [lindex $latest 1] [lindex $latest 0]] \
     skew_ps [format %.1f $skew]] {
-    puts $summary [format "%-22s %s" $label $value]
-    puts [format "flat_timing: %-22s %s" $label $value]
+    puts $summary [format "%-26s %s" $label $value]
+    puts [format "flat_timing: %-26s %s" $label $value]
 }
 close $summary
 if {$unclocked > 0} { fail "$mode $corner: $unclocked core_clk sinks without a clock arrival" }
-if {$worst < 0} { fail "$mode $corner worst $check slack [format %.1f $worst] ps" }
+set missed {}
+dict for {name figures} $slack_figures {
+    set worst [lindex $figures 0]
+    if {$worst < 0} { lappend missed "worst $name slack [format %.1f $worst] ps" }
+}
+if {[llength $missed]} { fail "$mode $corner [join $missed {, }]" }
 puts "flat_timing: PASS $mode $corner"
 exit 0

@@ -134,7 +134,7 @@ content of their inputs changes.
 | `make slice_place`, `slice_final`, `slice_views`, `slice_gds` | the slice flow by stage |
 | `make cluster_place` and the other `cluster_` targets | the cluster flow by stage |
 | `make slice_scan_shift`, `cluster_scan_shift`, `scan_shift_selftest` | the scan shift simulation on a final layout, and its negative test |
-| `make flat_timing` | both levels timed flat in each mode at the slow and fast corners, with flat skew, insertion and the clock-arrival report |
+| `make flat_timing` | both levels timed flat in each mode at the slow and fast corners, setup and hold judged at each and the SRAMs derated by 10%, with flat skew, insertion and the clock-arrival report |
 | `make idle_power` | idle against full-load standard-cell power on the final slice netlist |
 | `make cluster_idle_power` | the same for the whole cluster, every slice and the spine at gate level |
 | `make handoff`, `handoff_selftest` | the hand-off views in `build/handoff`, checked against the layouts of record, and the check's negative test |
