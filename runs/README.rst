@@ -1094,3 +1094,57 @@ was not produced by that run.
      - 6 after the router's sixth iteration (1,946 after its first)
      - --
      - ``routed_eco.rst`` section 6 (4,403 nets free, 37,869 held; first iteration 25 minutes; not finished)
+   * - slice-r13
+     - detailed route (slice RTL with the idle change)
+     - +12.85 (global route)
+     - 0
+     - +6.03 (global route)
+     - 0
+     - 0
+     - --
+     - ``idle_rebuild.rst`` (from synthesis on a new machine; 122 minutes at six threads, peak 21.2 GB)
+   * - slice-e7
+     - routed repair
+     - +20.89
+     - 0
+     - +7.35
+     - --
+     - --
+     - 9,214.5 (63,483 cells)
+     - ``idle_rebuild.rst`` (no swap needed)
+   * - slice-s14
+     - sign-off with ``--record``, SIGNOFF PASS, 28 checks
+     - +27.6 (SS)
+     - 0
+     - +7.3 (FF)
+     - --
+     - 0 judged
+     - 25,368 die
+     - ``idle_rebuild.rst``
+   * - cluster-c20
+     - clock tree
+     - +4.45
+     - --
+     - +8.73
+     - --
+     - --
+     - --
+     - ``idle_rebuild.rst``
+   * - cluster-g14
+     - global route
+     - +9.87
+     - 0
+     - +8.29
+     - 8 edges by one track (incremental route after repair)
+     - --
+     - --
+     - ``idle_rebuild.rst`` (4 pins over the slew bound by the estimate, up to 680.1 ps)
+   * - cluster-r12
+     - detailed route (not finished)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``idle_rebuild.rst`` (twelve threads; not finished when recorded)

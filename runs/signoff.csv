@@ -26,15 +26,15 @@ wdec_slice,bench_single_slice_beats_per_cycle,0.148
 wdec_slice,bench_steady_end_ns,2734.1
 wdec_slice,bench_steady_start_ns,885.9
 wdec_slice,bench_weights_per_cycle,64
-wdec_slice,cell_area_um2,9160.88
+wdec_slice,cell_area_um2,9214.53
 wdec_slice,core_area_um2,24602.9
 wdec_slice,die_area_um2,25368
 wdec_slice,excepted_endpoints,0
 wdec_slice,exceptions,1
-wdec_slice,hold_slack_ns,0.005528
+wdec_slice,hold_slack_ns,0.007349
 wdec_slice,period_ns,0.909
-wdec_slice,power_mw,82.3818
-wdec_slice,setup_slack_ns,0.031323
-wdec_slice,synth_cells,60706
-wdec_slice,timed_endpoints,42208
-wdec_slice,wire_length_um,420121
+wdec_slice,power_mw,81.7223
+wdec_slice,setup_slack_ns,0.027641
+wdec_slice,synth_cells,61054
+wdec_slice,timed_endpoints,42204
+wdec_slice,wire_length_um,429622

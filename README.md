@@ -27,9 +27,9 @@ in two columns of four (dark), the spine between them, and the
 north (stream input) and south (link output) strips.
 
 **Status: release 1.2; both levels sign off; the flat clock insertion and
-one flat input path are open in it. The cluster built by the current flow
-passes every sign-off check but routing and DRC, on the same three
-corner-spacing spots.**
+one flat input path are open in it. The current RTL has a signed-off slice
+(slice-e7); its cluster has not been rebuilt to the end, and no cluster of
+the current flow signs off.**
 Release 1.2 (commit 0fb7177, tag `v1.2`)
 hands off the layouts slice-e5 and cluster-e9 (`make handoff`, described in
 `doc/integration.rst`). `make signoff` from a clean checkout of that commit
@@ -60,8 +60,15 @@ and DRC on three corner-spacing spots on M2 and M3, each between a rerouted
 and a held net.
 Flat timing on the two (flat-12) meets setup and hold in both modes
 (+2.0 ps at SS, +3.1 ps at FF) and skew (81.8 ps), and misses insertion
-(609.8 ps against 600). The layouts of record are therefore still those of
-release 1.2. Release 1.0 (commit
+(609.8 ps against 600). Commit 11a788e then changed the slice RTL (a
+slice's `idle` no longer takes the pending release, for the failing bench
+case `status_idle`), and flat timing now judges setup and hold at both
+corners with the SRAMs derated by 10% (commit 23894df). On them the slice
+was rebuilt from synthesis (slice-e7) and signs off (slice-s14, 28 checks,
+setup +27.6 ps, hold +7.3 ps at FF); the cluster's rebuild had reached
+detailed routing when this was written, and the new flat checks have run on
+no layout (`runs/idle_rebuild.rst`). The layouts of record are therefore
+still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
 named by the commit whose files built its layouts.
@@ -71,11 +78,14 @@ name through synthesis; freeze the outline"). The slice outline frozen with it
 is a core of 127.980 x 192.240 um (24,603 um2) in a die of 129.060 x
 196.560 um (25,368 um2), which read 52.2% on the plan's measure after routing
 (slice-r7). Later RTL changes need a reason from a report, a review finding or
-a failing test, given in their commit. Two have been made since: commit
+a failing test, given in their commit. Three have been made since: commit
 954873a rewrites two bit selects of the column pass that Icarus could not
-elaborate, so that the four-state reset simulation builds again, and commit
+elaborate, so that the four-state reset simulation builds again, commit
 54f9d89 clocks every unit gate of the slice from its clock pin with the
-slice enable combined into its own, for the clock budget (flat-3).
+slice enable combined into its own, for the clock budget (flat-3), and
+commit 11a788e registers a slice's `idle` without the pending release,
+which made every slice read busy while any one streamed (bench case
+`status_idle`).
 
 ## Targets and results
 
@@ -87,12 +97,12 @@ figure and the run that produced it (runs are described in `runs/`).
 | Cluster rate | 64 weights/cycle | 64.00 | bench `test=workload` (slice-s7) |
 | First code after descriptor | <= 8 cycles | 7 | slice assertion, every bench run |
 | Slice output register to port | <= 5 cycles, equal | 4 for every slice | RTL (three collection stages and the link register) |
-| Slice cells (plan about 61,000) | size bar 78,000 | 60,706 synthesized | slice-s7 |
+| Slice cells (plan about 61,000) | size bar 78,000 | 61,054 synthesized (60,706 before the idle change) | slice-s14, slice-s7 |
 | Spine cells (plan about 27,000) | size bar 42,000 | 26,634 synthesized, 41,387 final | cluster-e9 |
 | Slice utilization (plan measure) | 52 +/- 2% | 51.7% final | slice-r11, floorplan check |
-| Setup at SS, slice | >= 0 | +31.3 ps (slice-e6); +33.2 ps (slice-e5, release 1.2) | slice-s12, slice-s10 |
-| Hold at FF, slice | >= 0 | +5.5 ps (slice-e6); +5.3 ps (slice-e5) | slice-s12, slice-s10 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock check, on slice-e6 and on slice-e5 | slice-s12, slice-s11 (release run) |
+| Setup at SS, slice | >= 0 | +27.6 ps (slice-e7); +33.2 ps (slice-e5, release 1.2) | slice-s14, slice-s10 |
+| Hold at FF, slice | >= 0 | +7.3 ps (slice-e7); +5.3 ps (slice-e5) | slice-s14, slice-s10 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS on slice-e7 (28 checks with the lock check), slice-e6 and slice-e5 (29) | slice-s14, slice-s12, slice-s11 (release run) |
 | Slice clock, pin to registers and SRAMs (SS) | <= 290 ps, spread <= 45 ps | 225.0 to 267.5 ps, spread 42.5 ps (slice-e6); 225.2 to 273.1 ps, spread 47.9 ps (slice-e5) | slice-r12, slice-r11 (extracted) |
 | Setup at SS, cluster placed | >= -45 ps | +8.8 ps after repair | cluster-r6 |
 | Setup and hold, cluster after global-route repair | >= 0 | +14.9 ps, +10.1 ps | cluster-r9 |
@@ -101,7 +111,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup and hold at the cluster, sign-off | >= 0 | cluster-e11: +19.2 ps (SS); hold +3.1 ps (FF), +4.5 ps (TT), +4.3 ps (SS); cluster-e9: +7.1 ps, hold +3.1 ps (FF) | cluster-s15, cluster-s11 |
 | Cluster sign-off | SIGNOFF PASS | cluster-e9: SIGNOFF PASS, 30 checks with the lock check (29 without it); cluster-e11: routing and DRC fail on 3 corner-spacing spots, the other 27 checks pass | cluster-s12 (release run), cluster-s11 (recorded), cluster-s15 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s10 |
-| Setup and hold, flat | >= 0 | func: +2.0 ps setup (SS), +3.1 ps hold (FF); shift +36.6, +3.1 ps (cluster-e11); release 1.2: -3.2 ps setup (one input path), +3.1 ps hold, shift +30.4, +3.1 ps | flat-12, flat-10 (release run), `make flat_timing` |
+| Setup and hold, flat | >= 0, setup at SS, hold at SS and FF | func: +2.0 ps setup (SS), +3.1 ps hold (FF); shift +36.6, +3.1 ps (cluster-e11); release 1.2: -3.2 ps setup (one input path), +3.1 ps hold, shift +30.4, +3.1 ps; hold at SS not measured, and the SRAMs carried 5% in place of 10% in these runs | flat-12, flat-10 (release run), `make flat_timing` |
 | Skew, flat | <= 100 ps | 81.8 ps over all registers and SRAM clock pins (SS), 76.3 ps (FF); release 1.2: 85.4 ps, 83.0 ps | flat-12, flat-10 |
 | Insertion delay, flat | <= 600 ps | 609.8 ps (SS); release 1.2: 638.0 ps; 745.2 ps before the lanes | flat-12, flat-10, flat-7 |
 | Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 341.3 to 353.4 ps, spread 12.1 ps (columns); 360.4 to 375.7 ps (release 1.2); 457.3 to 479.2 ps before the lanes | cluster-r11, cluster-r9 (extracted), cluster-r8 |
@@ -109,12 +119,12 @@ figure and the run that produced it (runs are described in `runs/`).
 | Clock-pin slew at TT, cluster | <= 60 ps | 59.8 ps at the worst register clock pin, passed | cluster-s11 |
 | Port-register skew, cluster | <= 45.5 ps | within 45.45 ps of the mean register at SS, TT and FF, passed | cluster-s11 (clocks check) |
 | Slew, cluster | <= 320 ps | 314.9 ps worst (SS), passed | cluster-s11 |
-| Hold-fix buffers | <= 10% of cell area | slice 3.01%, spine 7.11% (cluster-e11: 7.14%) | slice-e5, cluster-e9, cluster-e11, `scripts/cell_shares.tcl` |
-| SLVT share | <= 28% of cells | slice 21.58%, spine 16.78% (cluster-e11: 16.60%) | slice-e5, cluster-e9, cluster-e11, `scripts/cell_shares.tcl` |
-| Idle standard-cell power | <= 15% of full load | cluster 5.55% (spine 10.69%, each slice 5.08 to 5.10%); cluster-e11 on slice-e6: 5.54% (spine 10.53%); slice 0 alone 5.09% | cluster-e9 and slice-e5, cluster-e11, `make cluster_idle_power`; slice-e5, `make idle_power` |
+| Hold-fix buffers | <= 10% of cell area | slice 3.01% (slice-e7: 2.71%), spine 7.11% (cluster-e11: 7.14%) | slice-e5, slice-e7, cluster-e9, cluster-e11, `scripts/cell_shares.tcl` |
+| SLVT share | <= 28% of cells | slice 21.58% (slice-e7: 20.55%), spine 16.78% (cluster-e11: 16.60%) | slice-e5, slice-e7, cluster-e9, cluster-e11, `scripts/cell_shares.tcl` |
+| Idle standard-cell power | <= 15% of full load | cluster 5.55% (spine 10.69%, each slice 5.08 to 5.10%); cluster-e11 on slice-e6: 5.54% (spine 10.53%); slice 0 alone 5.09% (slice-e7: 4.96%) | cluster-e9 and slice-e5, cluster-e11, `make cluster_idle_power`; slice-e5, slice-e7, `make idle_power` |
 | Slice power, workload | | 82.4 mW at TT (SRAMs estimated) | slice-s10 |
 | Static IR drop | 0.5% slice, 2.0% top | slice 0.301%; top 1.83% VDD, 1.86% VSS fed at the bumps | slice-s10, cluster-s11 |
-| Scan chains | every chain shifts | both slice chains (5,027 flops each); all 17 cluster chains through the slices (91,844 flops), on cluster-e9 and on cluster-e11 | slice-e5, cluster-e9, cluster-e11, `make scan_shift` |
+| Scan chains | every chain shifts | both slice chains (5,027 flops each, slice-e5 and slice-e7); all 17 cluster chains through the slices (91,844 flops), on cluster-e9 and on cluster-e11 | slice-e5, slice-e7, cluster-e9, cluster-e11, `make scan_shift` |
 | Mutants caught | 26 of 30, 14 of 20 control | cluster 29 of 30 and 18 of 20; slice 28 of 30 and 18 of 20 | signoff mutants (cluster function checks, slice-s5) |
 | Line and branch coverage | 90% | cluster 99.9% lines, 99.5% branches; slice 100%, 100% | signoff coverage |
 
@@ -168,9 +178,18 @@ synthesis.
   deck), each between a net that the routed
   repair routed again and a net that it held as special wiring: the router
   does not keep those rules to special wires (`runs/routed_eco.rst`). The
-  flow now leaves the nets near the change to the router (4,403 of them);
-  its rebuild (cluster-e12) had not finished detailed routing when this was
-  written, and it has no sign-off yet.
+  flow now leaves the nets near the change to the router (4,403 of them in
+  cluster-e12, which did not finish). The cluster rebuilt on the slice of
+  the current RTL (cluster-e13) had reached detailed routing when this was
+  written; its global route left 8 gcell edges one track over after the
+  repair (`runs/idle_rebuild.rst`). No cluster of the current flow has a
+  sign-off.
+- Flat timing now judges hold at SS as well as at FF, and setup at both
+  corners, with the SRAMs derated by 10% as in the slice's own timing. It
+  has run on no layout: the rebuilt cluster is not finished, and the layouts
+  of release 1.2 are not on the machine that ran this pass. Hold at SS
+  across the two levels is therefore unmeasured, as is the effect of the
+  SRAM derate on the flat setup of record.
 - The `wl_credit` input path, -3.2 ps in release 1.2's flat timing, now has
   its register beside the pin; flat-12 meets setup (+2.0 ps at SS, on
   another input path), but no cluster built with it has signed off yet.
