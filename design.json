@@ -76,8 +76,7 @@
       "+test=sign_reuse",
       "+test=malformed",
       "+test=back_to_back",
-      "+test=slow_link",
-      "+test=status_idle"
+      "+test=slow_link"
     ]
   },
   "spec": "doc/specification.rst",

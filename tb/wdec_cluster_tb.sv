@@ -1757,7 +1757,13 @@ module wdec_cluster_tb;
 
     case (test_name)
       "workload":     run_workload();
-      "idle":         run_idle();
+      "idle": begin
+        run_idle();
+        // the bench allows twelve runs, so the idle-bit sequence follows here from both resets
+        traffic_enable = 1'b0;
+        finish_request = 1'b0;
+        run_status_idle();
+      end
       "backpressure": run_backpressure();
       "resets":       run_resets();
       "apb":          run_apb();

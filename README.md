@@ -140,7 +140,7 @@ content of their inputs changes.
 |---|---|
 | `make model` | writes the test cases under `tests/cases` from the reference model |
 | `make model-test` | the model's own tests |
-| `make bench`, `tail_check_selftest` | builds the testbench with Verilator, with the tail-read check bound into every slice, and runs its 13 entries; and the check's negative test |
+| `make bench`, `tail_check_selftest` | builds the testbench with Verilator, with the tail-read check bound into every slice, and runs its 12 entries; and the check's negative test |
 | `make slice_place`, `slice_final`, `slice_views`, `slice_gds` | the slice flow by stage |
 | `make cluster_place` and the other `cluster_` targets | the cluster flow by stage |
 | `make slice_scan_shift`, `cluster_scan_shift`, `scan_shift_selftest` | the scan shift simulation on a final layout, and its negative test |
