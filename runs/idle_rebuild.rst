@@ -9,10 +9,13 @@ slice streamed every slice read busy, and STATUS[7:0] read 0 for slices that
 held nothing (0x00010500 with one slice fed). Commit 11a788e registers
 ``idle`` from the slice's own work terms alone; the gate enable keeps the
 release, because the released segment is read from the gated output FIFO.
-The bench entry ``+test=status_idle`` reads STATUS about 32 times while
-slice 0 alone streams: on the slice RTL before the change every read during
-the stream failed (0x00000200 and 0x00010200), and on the new RTL they read
-0x000002FE and 0x000102FE and the whole bench passes, 13 of 13.
+The bench's idle run (``+test=idle``) now goes on into an idle-bit
+sequence that reads STATUS about 32 times while slice 0 alone streams: on
+the slice RTL before the change every read during the stream failed
+(0x00000200 and 0x00010200), and on the new RTL they read 0x000002FE and
+0x000102FE and the whole bench passes, 12 of 12. The sequence first stood as
+a thirteenth entry (commit 11a788e), which sign-off's design check refuses
+(twelve runs at most), so commit f411fea moved it into the idle run.
 
 Flat timing judged only hold at the fast corner and setup at the slow one,
 and the 88 SRAMs took the 5% cell derate in it, since the cluster
@@ -55,9 +58,10 @@ routed repair.
 The detailed route took twice the 64 minutes of slice-r12 on the earlier
 machine; this one reports 15 cores of a 2.0 GHz Xeon.
 
-Sign-off slice-s14 (``signoff run signoff/wdec_slice.toml -j 6 --record``)
-ended SIGNOFF PASS with 28 checks (frozen, antenna, rebuilt, levels and
-faults not applicable, record written):
+Sign-off slice-s14 (``signoff run signoff/wdec_slice.toml -j 6 --record``,
+with the bench of thirteen entries, before commit f411fea) ended SIGNOFF
+PASS with 28 checks (frozen, antenna, rebuilt, levels and faults not
+applicable, record written):
 
 ::
 
