@@ -1140,11 +1140,11 @@ was not produced by that run.
      - --
      - ``idle_rebuild.rst`` (4 pins over the slew bound by the estimate, up to 680.1 ps)
    * - cluster-r12
-     - detailed route (not finished)
+     - detailed route (stopped)
      - --
      - --
      - --
      - --
+     - 12,563 after the first iteration
      - --
-     - --
-     - ``idle_rebuild.rst`` (twelve threads; not finished when recorded)
+     - ``idle_rebuild.rst`` (twelve threads; first iteration 47 minutes, 26.4 GB; stopped after 61 minutes)

@@ -79,8 +79,8 @@ The project's checks on slice-e7 passed: floorplan 11 of 11 (utilization
 20.55% of the cells), scan shift (both chains, 5,027 flops each) and idle
 power (slice 0 alone, 4.96% of full load).
 
-2. Cluster (cluster-e13, not finished)
-=======================================
+2. Cluster (cluster-c20 to cluster-r12, stopped)
+=================================================
 
 The cluster was placed beside the slice's routing, from the slice's
 abstract after its tree, and took the routed slice views from its tree
@@ -99,21 +99,26 @@ stage on.
        repair left 8 gcell edges one track over, 6 of them on edges with
        no capacity; 4 pins over the slew bound by the global-route
        estimate (680.1, 548.1, 541.4 and 331.4 ps against 320)
-   * - detailed route (cluster-r12)
-     - twelve threads; 4,013 violations at 30% of the first iteration
-       after 8 minutes
+   * - detailed route (cluster-r12, stopped)
+     - twelve threads; 12,563 violations after the first iteration (47
+       minutes, 26.4 GB), 17,306 at 10% of the second; stopped by hand
+       after 61 minutes
 
 The estimate's slew misses are on nets that the routed repair handles
-(detour buffers and ``repair_design`` on the extracted parasitics). The
-detailed route had not ended when this record was written, and the routed
-repair, sign-off and flat timing of the rebuilt cluster were not run.
+(detour buffers and ``repair_design`` on the extracted parasitics). At the
+pace of the first iteration the route would have ended well past the time
+left for this pass, so it was stopped to free the cores for the landing
+checks (the slice's sign-off again on the final bench, and a clean-clone
+run of ``.ci/run``). No routed cluster database exists, and the routed
+repair, sign-off and flat timing of the rebuilt cluster were not run. The
+next build starts again from the cluster's detailed route, on
+``global_route.odb``.
 
 3. Not run
 ==========
 
 * Cluster sign-off, the cluster's project checks and ``make flat_timing``
-  on the rebuilt layouts: the cluster had not been routed when this record
-  was written.
+  on the rebuilt layouts: the cluster's detailed route was stopped.
 * ``make flat_timing`` on the layouts of record (release 1.2, slice-e5 and
   cluster-e9): they are not on this machine, and rebuilding them would
   take the cores of the rebuild above. The new script ran only in a Tcl

@@ -61,13 +61,14 @@ and a held net.
 Flat timing on the two (flat-12) meets setup and hold in both modes
 (+2.0 ps at SS, +3.1 ps at FF) and skew (81.8 ps), and misses insertion
 (609.8 ps against 600). Commit 11a788e then changed the slice RTL (a
-slice's `idle` no longer takes the pending release, for the failing bench
-case `status_idle`), and flat timing now judges setup and hold at both
+slice's `idle` no longer takes the pending release, for the failing
+idle-bit sequence of the bench's idle run), and flat timing now judges setup and hold at both
 corners with the SRAMs derated by 10% (commit 23894df). On them the slice
 was rebuilt from synthesis (slice-e7) and signs off (slice-s14, 28 checks,
-setup +27.6 ps, hold +7.3 ps at FF); the cluster's rebuild had reached
-detailed routing when this was written, and the new flat checks have run on
-no layout (`runs/idle_rebuild.rst`). The layouts of record are therefore
+setup +27.6 ps, hold +7.3 ps at FF); the cluster's rebuild was stopped in
+its detailed route (12,563 router violations after the first iteration, 47
+minutes at twelve threads), and the new flat checks have run on no layout
+(`runs/idle_rebuild.rst`). The layouts of record are therefore
 still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
@@ -84,8 +85,8 @@ elaborate, so that the four-state reset simulation builds again, commit
 54f9d89 clocks every unit gate of the slice from its clock pin with the
 slice enable combined into its own, for the clock budget (flat-3), and
 commit 11a788e registers a slice's `idle` without the pending release,
-which made every slice read busy while any one streamed (bench case
-`status_idle`).
+which made every slice read busy while any one streamed (the idle-bit
+sequence of the bench's idle run).
 
 ## Targets and results
 
@@ -179,10 +180,10 @@ synthesis.
   repair routed again and a net that it held as special wiring: the router
   does not keep those rules to special wires (`runs/routed_eco.rst`). The
   flow now leaves the nets near the change to the router (4,403 of them in
-  cluster-e12, which did not finish). The cluster rebuilt on the slice of
-  the current RTL (cluster-e13) had reached detailed routing when this was
-  written; its global route left 8 gcell edges one track over after the
-  repair (`runs/idle_rebuild.rst`). No cluster of the current flow has a
+  cluster-e12, which did not finish). The cluster rebuild on the slice of
+  the current RTL was stopped in its detailed route (cluster-r12); its
+  global route left 8 gcell edges one track over after the repair
+  (`runs/idle_rebuild.rst`). No cluster of the current flow has a
   sign-off.
 - Flat timing now judges hold at SS as well as at FF, and setup at both
   corners, with the SRAMs derated by 10% as in the slice's own timing. It
