@@ -1120,7 +1120,16 @@ was not produced by that run.
      - --
      - 0 judged
      - 25,368 die
-     - ``idle_rebuild.rst``
+     - ``idle_rebuild.rst`` (bench of thirteen entries)
+   * - slice-s15
+     - sign-off with ``--record``, SIGNOFF PASS, 28 checks
+     - +27.6 (SS)
+     - 0
+     - +7.3 (FF)
+     - --
+     - 0 judged
+     - --
+     - ``idle_rebuild.rst`` (bench of twelve entries, the idle-bit sequence in the idle run)
    * - cluster-c20
      - clock tree
      - +4.45

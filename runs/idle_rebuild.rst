@@ -74,6 +74,10 @@ applicable, record written):
    power total       81.72 mW on test=workload, TT
    SIGNOFF PASS wdec_slice: 28 passed
 
+slice-s15 ran the same sign-off again on the bench of commit f411fea, with
+the idle-bit sequence inside the idle run, and ended SIGNOFF PASS with 28
+checks and the same figures.
+
 The project's checks on slice-e7 passed: floorplan 11 of 11 (utilization
 52.0%), cell shares (63,483 cells, hold buffers 2.71% of the area, SLVT
 20.55% of the cells), scan shift (both chains, 5,027 flops each) and idle

@@ -64,7 +64,7 @@ Flat timing on the two (flat-12) meets setup and hold in both modes
 slice's `idle` no longer takes the pending release, for the failing
 idle-bit sequence of the bench's idle run), and flat timing now judges setup and hold at both
 corners with the SRAMs derated by 10% (commit 23894df). On them the slice
-was rebuilt from synthesis (slice-e7) and signs off (slice-s14, 28 checks,
+was rebuilt from synthesis (slice-e7) and signs off (slice-s15, 28 checks,
 setup +27.6 ps, hold +7.3 ps at FF); the cluster's rebuild was stopped in
 its detailed route (12,563 router violations after the first iteration, 47
 minutes at twelve threads), and the new flat checks have run on no layout
@@ -98,12 +98,12 @@ figure and the run that produced it (runs are described in `runs/`).
 | Cluster rate | 64 weights/cycle | 64.00 | bench `test=workload` (slice-s7) |
 | First code after descriptor | <= 8 cycles | 7 | slice assertion, every bench run |
 | Slice output register to port | <= 5 cycles, equal | 4 for every slice | RTL (three collection stages and the link register) |
-| Slice cells (plan about 61,000) | size bar 78,000 | 61,054 synthesized (60,706 before the idle change) | slice-s14, slice-s7 |
+| Slice cells (plan about 61,000) | size bar 78,000 | 61,054 synthesized (60,706 before the idle change) | slice-s15, slice-s7 |
 | Spine cells (plan about 27,000) | size bar 42,000 | 26,634 synthesized, 41,387 final | cluster-e9 |
 | Slice utilization (plan measure) | 52 +/- 2% | 51.7% final | slice-r11, floorplan check |
-| Setup at SS, slice | >= 0 | +27.6 ps (slice-e7); +33.2 ps (slice-e5, release 1.2) | slice-s14, slice-s10 |
-| Hold at FF, slice | >= 0 | +7.3 ps (slice-e7); +5.3 ps (slice-e5) | slice-s14, slice-s10 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS on slice-e7 (28 checks with the lock check), slice-e6 and slice-e5 (29) | slice-s14, slice-s12, slice-s11 (release run) |
+| Setup at SS, slice | >= 0 | +27.6 ps (slice-e7); +33.2 ps (slice-e5, release 1.2) | slice-s15, slice-s10 |
+| Hold at FF, slice | >= 0 | +7.3 ps (slice-e7); +5.3 ps (slice-e5) | slice-s15, slice-s10 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS on slice-e7 (28 checks with the lock check), slice-e6 and slice-e5 (29) | slice-s15, slice-s12, slice-s11 (release run) |
 | Slice clock, pin to registers and SRAMs (SS) | <= 290 ps, spread <= 45 ps | 225.0 to 267.5 ps, spread 42.5 ps (slice-e6); 225.2 to 273.1 ps, spread 47.9 ps (slice-e5) | slice-r12, slice-r11 (extracted) |
 | Setup at SS, cluster placed | >= -45 ps | +8.8 ps after repair | cluster-r6 |
 | Setup and hold, cluster after global-route repair | >= 0 | +14.9 ps, +10.1 ps | cluster-r9 |
