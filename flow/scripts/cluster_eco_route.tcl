@@ -10,8 +10,7 @@
 # through five SLVT BUFx3 on M3 and missed setup by 68.4 ps at SS after the
 # swaps, and two nets that detailed routing had detoured, each driven by a
 # BUFx24, gave their sinks 532 ps and 327 ps of slew against 320. Here:
-#   1. repair_design buffers the nets over the capacitance and wire length
-#      limits,
+#   1. repair_design buffers the nets over the capacitance and slew limits,
 #   2. a net whose sinks still see more than the slew bound by the
 #      extracted parasitics gets a buffer halfway from its driver to its
 #      worst sink: repair_design estimates a routed net by its straight
@@ -119,12 +118,20 @@ proc detour_buffers {bound_ps cell} {
 # The setup margin covers the change of wire when the touched nets are
 # routed again: their old parasitics stand for them until then, and a new
 # buffer's nets have none.
+# repair_design takes no wire length limit here: a new buffer's nets have no
+# parasitics (EST-0027, wire load models), so a buffer that splits a long
+# wire is timed as if its wires were free. On cluster-e13 it put a BUFx2 on
+# the reset net from north_reset to the core registers, 150 um ahead of a
+# BUFx3 with 40 sinks, and a path that had +36.0 ps at SS before the repair
+# read -42.2 ps once routed and extracted, where repair_timing had counted
+# +16.2 ps. The extracted parasitics already give each routed net's slew
+# and capacitance, which the limits below judge.
 set setup_margin_ps 15
 set_dont_use [get_lib_cells {*/HB* */*xp*_ASAP7* */*x1p*_ASAP7*}]
 global_route -start_incremental
 set detoured [detour_buffers 300.0 BUFx4f_ASAP7_75t_SL]
 puts "eco_route: $detoured detoured nets buffered"
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 150
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_pin_swap
 
 # Only new and resized cells move in legalisation.
