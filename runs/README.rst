@@ -1157,3 +1157,30 @@ was not produced by that run.
      - 12,563 after the first iteration
      - --
      - ``idle_rebuild.rst`` (twelve threads; first iteration 47 minutes, 26.4 GB; stopped after 61 minutes)
+   * - cluster-r13
+     - detailed route
+     - -55.82
+     - -1,085
+     - -0.45
+     - --
+     - 0
+     - --
+     - ``idle_rebuild.rst`` (twelve threads, 2 hours 25 minutes, 29.5 GB; before the routed repair)
+   * - cluster-e13
+     - routed repair
+     - -42.21
+     - -512.5
+     - +0.16
+     - --
+     - 6 (router, after 64 iterations)
+     - --
+     - ``idle_rebuild.rst`` (a wire-length buffer of ``repair_design`` on the reset net to the core registers; each violation between a free and a held net)
+   * - flat-13
+     - flat timing
+     - -42.2 (func, SS)
+     - -526.8
+     - +3.2 (SS), +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``idle_rebuild.rst`` (on slice-e7 and cluster-e13; shift +74.9 ps; skew 86.5 ps SS, insertion 610.2 ps)

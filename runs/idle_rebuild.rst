@@ -83,12 +83,13 @@ The project's checks on slice-e7 passed: floorplan 11 of 11 (utilization
 20.55% of the cells), scan shift (both chains, 5,027 flops each) and idle
 power (slice 0 alone, 4.96% of full load).
 
-2. Cluster (cluster-c20 to cluster-r12, stopped)
-=================================================
+2. Cluster (cluster-c20 to cluster-e13)
+=======================================
 
 The cluster was placed beside the slice's routing, from the slice's
 abstract after its tree, and took the routed slice views from its tree
-stage on.
+stage on. Figures are the flow's own, at SS for setup and FF for hold
+unless named.
 
 .. list-table::
    :header-rows: 1
@@ -107,26 +108,119 @@ stage on.
      - twelve threads; 12,563 violations after the first iteration (47
        minutes, 26.4 GB), 17,306 at 10% of the second; stopped by hand
        after 61 minutes
+   * - detailed route (cluster-r13)
+     - twelve threads, from the same ``global_route.odb``; 17,499, 2,380,
+       1,438, 39, 5, 5 and 0 violations after its seven iterations;
+       2 hours 25 minutes, peak 29.5 GB; extracted: setup -55.82 ps
+       (TNS -1,085 ps), hold -0.45 ps; three pins over the slew bound
+       (581.7, 573.3 and 530.5 ps against 320)
+   * - routed repair, swaps (cluster-e13)
+     - 33 clock buffers and 7 signal drivers to SLVT, 21 register groups
+       moved by 233 swaps, 88 cells to SLVT for setup, 2 launching
+       registers slower for hold; read again from the extraction in the
+       repair's second session: setup -19.79 ps, hold +3.08 ps
+   * - routed repair, resizing and routing (cluster-e13)
+     - 6 detour buffers, 8 buffers from ``repair_design`` (3 for slew, 5
+       for wire length), 27 resizes from ``repair_timing``, which counted
+       +16.2 ps; 36 cells new, resized or moved and 73 nets routed again,
+       4,441 nets free in 1,262 windows, 37,813 held; the detailed route
+       ran all 64 iterations (1 hour 33 minutes, peak 26.3 GB) and ended
+       with 6 violations (below); extracted: setup -42.21 ps (TNS -512.5
+       ps), hold +0.16 ps
 
-The estimate's slew misses are on nets that the routed repair handles
-(detour buffers and ``repair_design`` on the extracted parasitics). At the
-pace of the first iteration the route would have ended well past the time
-left for this pass, so it was stopped to free the cores for the landing
-checks (the slice's sign-off again on the final bench, and a clean-clone
-run of ``.ci/run``). No routed cluster database exists, and the routed
-repair, sign-off and flat timing of the rebuilt cluster were not run. The
-next build starts again from the cluster's detailed route, on
-``global_route.odb``.
+The worst path after the repair runs from ``north_reset`` in the reset
+control to the core registers' ``blocks`` bits: ``repair_design`` had put
+one of its wire-length buffers (``wire24011``, BUFx2) on that reset net
+ahead of a BUFx3 with 40 sinks. Before the repair this path had +36.0 ps
+(``blocks[27]``), after it -42.2 ps; ``blocks[0]`` went from +51.8 to
+-26.7 ps. A new buffer's nets have no parasitics in the repair session
+(EST-0027, wire load models), so the repair timed the split wire as free
+and ``repair_timing`` counted +16.2 ps. Read in a scratch session on the
+database before and after the repair with the two SPEFs
+(``eco_swaps.odb`` with ``eco.spef``, ``eco.odb`` with
+``eco_route.spef``).
 
-3. Not run
+The six router violations left after 64 iterations are one short on M2
+at (132.44, 99.94) um, one M3 spacing at (156.04, 17.92) um next to the
+clock net of slice 7's south collection stage, and one M2 spacing with
+three end-of-line keep-outs at (156.76, 570.10) um in feeder 3. In each,
+one net was free and the other held (the held net's shapes are in the
+held-shape list of the run), so the router could not move the second.
+The cluster's sign-off was not run on cluster-e13: its setup and these six
+spots would fail it.
+
+3. Flat timing (flat-13, on slice-e7 and cluster-e13)
+=====================================================
+
+The four sessions of ``make flat_timing`` (each mode at SS and FF) ran
+side by side with the recipe's own variables, then
+``scripts/clock_targets.py`` on the func SS summary, as the target does.
+Setup and hold are judged at each corner and the SRAMs carry 10%:
+
+::
+
+   func  SS  setup -42.2 ps (42 endpoints, TNS -526.8 ps)  hold +3.2 ps
+   func  FF  setup +196.6 ps                               hold +3.1 ps
+   shift SS  setup +74.9 ps                                hold +3.2 ps
+   shift FF  setup +337.6 ps                               hold +3.1 ps
+   skew 86.5 ps SS, 75.9 ps FF; earliest 523.8 ps, latest 610.2 ps (SS)
+   clock_targets: FAIL insertion 610.2 ps over 600
+
+Hold at SS, judged for the first time, is met by 3.2 ps; its worst paths
+run inside the spine, from the link control's segment registers to slice
+3's south collection stage (``gen_segment[3].data[104]`` to
+``gen_collect[3].u_south/out_data[88]``), and the worst at FF are the same
+paths (+3.1 ps). Of the 42 setup misses, 40 start at ``north_reset``
+(section 2, -42.2 to -1.3 ps); one runs from slice 6's ``out_valid`` to
+the enable of ``clone_1_u_spine/gen_collect[6].u_capture/u_gate/u_icg``
+(-13.7 ps), a copy of the clock gate of slice 6's collection capture
+stage made by an earlier repair; and one from the input
+``s_axis_tdata[123]`` (-0.6 ps). The flow's own sessions find neither
+that gate's pins nor its gated clock net in their SPEF (STA-1648 and
+STA-1650 warnings for ``clone_1_...`` and ``clonenet_1_...`` in the route
+and routed-repair logs), so the flow times those nets without
+parasitics, and the routed repair did not see the miss; flat timing in
+``sta`` reads them.
+
+Paths across the slice pins, from scratch sessions that load the design as
+``flat_timing.tcl`` does (func mode) and report through the slices' input
+and output pins:
+
+::
+
+                      SS setup   SS hold   FF setup   FF hold
+   spine to slice     +49.4      +117.6    +397.1     +26.0
+   slice to spine     -13.7      +49.8     +196.6     +28.5
+
+Inside the slices the worst setup at SS is +39.6 ps (slice 0's row pass),
+and from the SRAM clock pins +305.1 ps; the SRAM inputs were not reported
+(the query named the macro cells, which ``report_checks -to`` refused).
+The latest clock pin is now a spine register of slice 6's collection
+capture stage (610.2 ps), where flat-12 read a slice register (609.8 ps).
+
+4. The routed repair without a wire-length limit (cluster-e14)
+==============================================================
+
+Commit 54c1e1f takes the wire-length limit out of the routed repair's
+``repair_design``; the slew and capacitance limits stay, read from the
+extracted parasitics. ``make`` then built the cluster again from its
+routed repair, on cluster-r13, as cluster-e14: its swaps were the same as
+cluster-e13's, and ``repair_design`` added 3 buffers for slew and none for
+wire length; 31 cells new, resized or moved, 63 nets routed again. Its
+detailed route had not ended when this record was written.
+
+5. Not run
 ==========
 
-* Cluster sign-off, the cluster's project checks and ``make flat_timing``
-  on the rebuilt layouts: the cluster's detailed route was stopped.
+* Cluster sign-off and the cluster's project checks (floorplan, cell
+  shares, scan shift, idle power) on cluster-e13: its setup and router
+  violations would fail sign-off, and the cores went to cluster-e14.
 * ``make flat_timing`` on the layouts of record (release 1.2, slice-e5 and
   cluster-e9): they are not on this machine, and rebuilding them would
-  take the cores of the rebuild above. The new script ran only in a Tcl
-  mock of its slack and summary sections, where a hold miss of -1.25 ps
-  failed it.
+  take the cores of the rebuild above. Before flat-13 the new script had
+  run only in a Tcl mock of its slack and summary sections, where a hold
+  miss of -1.25 ps failed it; flat-13 failed it on a real setup miss.
+* A pass that frees the nets at the router's remaining violations and
+  routes them again: not written; cluster-e13's six spots show the need.
 * ``make handoff`` and the pin orders: the rebuild moves no pin, and no
   release was made.

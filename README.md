@@ -28,8 +28,9 @@ north (stream input) and south (link output) strips.
 
 **Status: release 1.2; both levels sign off; the flat clock insertion and
 one flat input path are open in it. The current RTL has a signed-off slice
-(slice-e7); its cluster has not been rebuilt to the end, and no cluster of
-the current flow signs off.**
+(slice-e7); its cluster is routed and repaired (cluster-e13) but misses
+setup by 42.2 ps and leaves six router violations, and no cluster of the
+current flow signs off.**
 Release 1.2 (commit 0fb7177, tag `v1.2`)
 hands off the layouts slice-e5 and cluster-e9 (`make handoff`, described in
 `doc/integration.rst`). `make signoff` from a clean checkout of that commit
@@ -65,10 +66,16 @@ slice's `idle` no longer takes the pending release, for the failing
 idle-bit sequence of the bench's idle run), and flat timing now judges setup and hold at both
 corners with the SRAMs derated by 10% (commit 23894df). On them the slice
 was rebuilt from synthesis (slice-e7) and signs off (slice-s15, 28 checks,
-setup +27.6 ps, hold +7.3 ps at FF); the cluster's rebuild was stopped in
-its detailed route (12,563 router violations after the first iteration, 47
-minutes at twelve threads), and the new flat checks have run on no layout
-(`runs/idle_rebuild.rst`). The layouts of record are therefore
+setup +27.6 ps, hold +7.3 ps at FF). The cluster was routed on it
+(cluster-r13, 2 hours 25 minutes at twelve threads) and repaired
+(cluster-e13): the repair's `repair_design` put a wire-length buffer on the
+reset net to the core registers, timed with no wire, and the block misses
+setup by 42.2 ps at SS in its own timing; six router violations remain,
+each between a free net and a held one. Flat timing on slice-e7 and
+cluster-e13 (flat-13) judges hold at SS for the first time and meets it
+(+3.2 ps; +3.1 ps at FF) with the SRAMs derated by 10%, and fails on that
+setup (-42.2 ps) and on insertion (610.2 ps). Commit 54c1e1f takes the
+wire-length limit out of the routed repair (`runs/idle_rebuild.rst`). The layouts of record are therefore
 still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
@@ -112,9 +119,9 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup and hold at the cluster, sign-off | >= 0 | cluster-e11: +19.2 ps (SS); hold +3.1 ps (FF), +4.5 ps (TT), +4.3 ps (SS); cluster-e9: +7.1 ps, hold +3.1 ps (FF) | cluster-s15, cluster-s11 |
 | Cluster sign-off | SIGNOFF PASS | cluster-e9: SIGNOFF PASS, 30 checks with the lock check (29 without it); cluster-e11: routing and DRC fail on 3 corner-spacing spots, the other 27 checks pass | cluster-s12 (release run), cluster-s11 (recorded), cluster-s15 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s10 |
-| Setup and hold, flat | >= 0, setup at SS, hold at SS and FF | func: +2.0 ps setup (SS), +3.1 ps hold (FF); shift +36.6, +3.1 ps (cluster-e11); release 1.2: -3.2 ps setup (one input path), +3.1 ps hold, shift +30.4, +3.1 ps; hold at SS not measured, and the SRAMs carried 5% in place of 10% in these runs | flat-12, flat-10 (release run), `make flat_timing` |
-| Skew, flat | <= 100 ps | 81.8 ps over all registers and SRAM clock pins (SS), 76.3 ps (FF); release 1.2: 85.4 ps, 83.0 ps | flat-12, flat-10 |
-| Insertion delay, flat | <= 600 ps | 609.8 ps (SS); release 1.2: 638.0 ps; 745.2 ps before the lanes | flat-12, flat-10, flat-7 |
+| Setup and hold, flat | >= 0, setup at SS, hold at SS and FF | flat-13 (slice-e7, cluster-e13, SRAMs at 10%): func setup -42.2 ps (SS; 40 of 42 ends on the reset net of the routed repair, one slice-to-spine path -13.7 ps, one input -0.6 ps), hold +3.2 ps (SS) and +3.1 ps (FF); shift +74.9 ps setup, +3.2 / +3.1 ps hold. flat-12 (slice-e6, cluster-e11, SRAMs at 5%, hold at FF only): +2.0 ps setup, +3.1 ps hold; release 1.2: -3.2 ps setup (one input path), +3.1 ps hold (FF) | flat-13, flat-12, flat-10 (release run), `make flat_timing` |
+| Skew, flat | <= 100 ps | 86.5 ps over all registers and SRAM clock pins (SS), 75.9 ps (FF); flat-12: 81.8, 76.3 ps; release 1.2: 85.4 ps, 83.0 ps | flat-13, flat-12, flat-10 |
+| Insertion delay, flat | <= 600 ps | 610.2 ps (SS); flat-12: 609.8 ps; release 1.2: 638.0 ps; 745.2 ps before the lanes | flat-13, flat-12, flat-10, flat-7 |
 | Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 341.3 to 353.4 ps, spread 12.1 ps (columns); 360.4 to 375.7 ps (release 1.2); 457.3 to 479.2 ps before the lanes | cluster-r11, cluster-r9 (extracted), cluster-r8 |
 | Clock-pin slew at TT, slice | <= 60 ps | 27.2 ps at the registers (slice-s10); SRAM clock pins 55.2 ps at SS | slice-s10, slice-r11 |
 | Clock-pin slew at TT, cluster | <= 60 ps | 59.8 ps at the worst register clock pin, passed | cluster-s11 |
@@ -162,8 +169,8 @@ synthesis.
 
 ## Open items
 
-- The flat clock insertion is 609.8 ps at SS against 600 (flat-12, on
-  slice-e6 and cluster-e11; 638.0 ps in release 1.2). With a gcell column
+- The flat clock insertion is 610.2 ps at SS against 600 (flat-13, on
+  slice-e7 and cluster-e13; 609.8 ps in flat-12, 638.0 ps in release 1.2). With a gcell column
   for each lane net the lane nets keep 89 to 99% of their wire on M7 and
   bring `core_clk` to the slice pins in 341.3 to 353.4 ps (cluster-r11)
   against the budget's 290; the north path passes seven buffers, 208 ps of
@@ -179,18 +186,28 @@ synthesis.
   deck), each between a net that the routed
   repair routed again and a net that it held as special wiring: the router
   does not keep those rules to special wires (`runs/routed_eco.rst`). The
-  flow now leaves the nets near the change to the router (4,403 of them in
-  cluster-e12, which did not finish). The cluster rebuild on the slice of
-  the current RTL was stopped in its detailed route (cluster-r12); its
-  global route left 8 gcell edges one track over after the repair
-  (`runs/idle_rebuild.rst`). No cluster of the current flow has a
-  sign-off.
-- Flat timing now judges hold at SS as well as at FF, and setup at both
-  corners, with the SRAMs derated by 10% as in the slice's own timing. It
-  has run on no layout: the rebuilt cluster is not finished, and the layouts
-  of release 1.2 are not on the machine that ran this pass. Hold at SS
-  across the two levels is therefore unmeasured, as is the effect of the
-  SRAM derate on the flat setup of record.
+  flow now leaves the nets near the change to the router. On the cluster of
+  the current RTL (cluster-e13: 4,441 nets free, 37,813 held) the router
+  ended its 64 iterations with six violations (a short, a spacing and
+  three end-of-line keep-outs on M2, and a spacing on M3 beside a clock
+  net), each between a free net and a held
+  one, which it cannot move (`runs/idle_rebuild.rst`). No cluster of the
+  current flow has a sign-off.
+- Cluster-e13 misses setup by 42.2 ps at SS in the flow's timing and in
+  flat timing (flat-13), on the reset net from `north_reset` to the core
+  registers: the routed repair's `repair_design` split that net with a
+  BUFx2 for wire length, timed with no wire. Commit 54c1e1f drops the
+  wire-length limit there; the cluster rebuilt on it from the routed repair
+  (cluster-e14) has no result in this record yet. Flat timing also misses
+  by 13.7 ps from slice 6's `out_valid` to the enable of a cloned clock
+  gate in the spine, whose pins and gated clock net the flow's sessions do
+  not find in their SPEF, so that the routed repair times them without
+  parasitics, and by 0.6 ps from `s_axis_tdata[123]`.
+- Flat timing judges hold at SS as well as at FF, and setup at both
+  corners, with the SRAMs derated by 10% as in the slice's own timing. On
+  slice-e7 and cluster-e13 (flat-13) hold is met at SS (+3.2 ps) and FF
+  (+3.1 ps). It has not run on the layouts of release 1.2, which are not on
+  the machine that ran this pass.
 - The `wl_credit` input path, -3.2 ps in release 1.2's flat timing, now has
   its register beside the pin; flat-12 meets setup (+2.0 ps at SS, on
   another input path), but no cluster built with it has signed off yet.
