@@ -26,10 +26,40 @@ source $platform_dir/setRC.tcl
 source [file join [file dirname [info script]] cluster_rc.tcl]
 file mkdir $build_dir/reports
 
+# A name with a hierarchy divider that no module instance stands for: a
+# repair made the cell or net at the top and named it after a cell of the
+# hierarchy (clone_1_u_spine/gen_collect\[6\]...). The SPEF reader resolves
+# a name through the module instances along its path, so it finds no such
+# object, and its nets were timed without parasitics. They take the name
+# with each divider, bracket and dot as an underscore.
+proc flat_names {} {
+    set block [ord::get_db_block]
+    set modules [dict create]
+    foreach modinst [[$block getTopModule] getChildren] { dict set modules [$modinst getName] 1 }
+    set renamed 0
+    foreach kind {inst net} {
+        foreach object [expr {$kind eq "inst" ? [$block getInsts] : [$block getNets]}] {
+            set name [$object getName]
+            if {![regexp {^((?:[^/\\]|\\.)*)/} $name -> first]} continue
+            if {[dict exists $modules $first]} continue
+            set new [string trimright [regsub -all {[\\/\[\].]+} $name _] _]
+            set found [expr {$kind eq "inst" ? [$block findInst $new] : [$block findNet $new]}]
+            if {$found ne "NULL"} { error "eco: $kind $new exists" }
+            $object rename $new
+            puts "eco: $kind $name renamed $new"
+            incr renamed
+        }
+    }
+    return $renamed
+}
+
+puts "eco: [flat_names] cells and nets renamed"
+write_db $build_dir/eco_named.odb
+
 # Parasitics first, then the constraints, as sign-off reads them: the port
 # budgets' reference register is chosen from the arrivals at that moment.
 set block [ord::get_db_block]
-annotate_from_child $build_dir/route.odb $build_dir/eco.spef
+annotate_from_child $build_dir/eco_named.odb $build_dir/eco.spef
 set ::clock_tree_built 1
 read_sdc [file normalize [file join [file dirname [info script]] ../../constraints/wdec_cluster_eco.sdc]]
 set_propagated_clock [all_clocks]
