@@ -20,6 +20,8 @@
 #   4. the new and resized cells are legalised with every other cell locked,
 #   5. the nets of those cells lose their wires and are routed again, global
 #      then detailed, with every other net held as it is (below),
+#   5a. violations left between a free and a held net are routed again in
+#      up to two rounds on the nets at them (eco_markers.tcl),
 #   6. the result is extracted in a child session and timed from that SPEF.
 #
 # Held wires: detailed_route on a routed database routes every net again (a
@@ -34,6 +36,7 @@
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] eco_markers.tcl]
 
 read_db $::env(ECO_ODB)
 source $platform_dir/setRC.tcl
@@ -213,6 +216,7 @@ proc hold_routed_nets {block shapes_file} {
     foreach pair $held {
         lassign $pair net wire
         $wire detach
+        keep_guides $net
         $net clearGuides
         $net setSpecial
     }
@@ -283,6 +287,16 @@ foreach lib [[ord::get_db] getLibs] {
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 release_routed_nets $held
+
+# Violations left between a free and a held net, which the router does not
+# move: up to two rounds on the nets at them (eco_markers.tcl).
+set report $reports/eco_route_drc.rpt
+set left [llength [drc_markers $report]]
+for {set round 1} {$left > 0 && $round <= 2} {incr round} {
+    set left [route_markers_again $report $round]
+    set report $reports/eco_route_drc_round$round.rpt
+}
+puts "eco_route: $left router violations left"
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue

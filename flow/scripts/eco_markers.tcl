@@ -1,0 +1,162 @@
+# ============================================================================
+# eco_markers.tcl
+# Routes again the nets at the violations that a held-wire route left
+# ============================================================================
+# Sourced by cluster_eco_route.tcl, whose procs hold_routed_nets,
+# release_routed_nets and write_window it uses. The held-wire route can end
+# with violations between a free net and a held one, which the router does
+# not move: cluster-e13 ended its 64 iterations with six, a short and five
+# spacing or end-of-line markers, each between a free and a held net. In
+# each round, every net named at a violation loses its wire and is routed
+# again, global then detailed; the nets near the markers and near the new
+# guides are free, with the guides that they had before they were first
+# held, and every other net is held, as in the first route.
+
+set ::eco_script_dir [file dirname [file normalize [info script]]]
+
+# The guides of each held net, kept before hold_routed_nets clears them, so
+# that a round may free the net again with its guides.
+set ::held_guides [dict create]
+proc keep_guides {net} {
+    if {[dict exists $::held_guides [$net getName]]} return
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via_layer [$guide getViaLayer]
+        lappend guides [list [[$guide getLayer] getName] \
+            [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set ::held_guides [$net getName] $guides
+}
+
+proc restore_guides {net} {
+    if {[llength [$net getGuides]] || ![dict exists $::held_guides [$net getName]]} { return 0 }
+    set tech [[ord::get_db] getTech]
+    foreach guide [dict get $::held_guides [$net getName]] {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested
+        set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+        odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    return 1
+}
+
+# Markers of a detailed_route -output_drc report: {layer x1 y1 x2 y2 nets},
+# in microns. A line that is not understood stops the run.
+proc drc_markers {report} {
+    set markers {}
+    set nets {}
+    set handle [open $report r]
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string match "violation type:*" $line]} {
+            set nets {}
+        } elseif {[string match "srcs:*" $line]} {
+            foreach source [lrange [split $line " "] 1 end] {
+                if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+            }
+        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            lappend markers [list $layer $x1 $y1 $x2 $y2 $nets]
+        } else {
+            error "eco_route: unparsed line in $report: $line"
+        }
+    }
+    close $handle
+    return $markers
+}
+
+proc clear_access_points {block} {
+    set indices {}
+    foreach inst [$block getInsts] {
+        set index [$inst getPinAccessIdx]
+        if {$index >= 0 && $index ni $indices} { lappend indices $index }
+    }
+    foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach index $indices { $master clearPinAccess $index }
+        }
+    }
+}
+
+# One round on the markers of REPORT; returns the markers left.
+proc route_markers_again {report round} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set markers [drc_markers $report]
+    if {![llength $markers]} { return 0 }
+    set nets {}
+    foreach marker $markers {
+        foreach name [lindex $marker 5] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "eco_route: no net $name at a violation" }
+            if {[$net isSpecial] || [lsearch -exact $nets $net] >= 0} continue
+            lappend nets $net
+        }
+    }
+    if {![llength $nets]} { error "eco_route: no signal net at the [llength $markers] violations of $report" }
+    puts "eco_route: round $round, [llength $markers] violations, [llength $nets] nets routed again"
+
+    # A connection made again marks the net for the incremental global route.
+    global_route -start_incremental
+    foreach net $nets {
+        set term [lindex [$net getITerms] 0]
+        if {$term eq ""} { set term [lindex [$net getBTerms] 0] }
+        if {$term eq ""} { error "eco_route: net [$net getName] has no terminal" }
+        $term disconnect
+        $term connect $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $::reports/congestion_eco_round$round.rpt
+
+    # Windows: the new guides, as in the first route, and each marker
+    # widened by a micron on its layer and the layers next to it.
+    set windows $::build_dir/eco_windows_round$round.txt
+    set handle [open $windows w]
+    set count 0
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            write_window $handle [[$guide getLayer] getName] [$guide getBox] [expr {round(0.2 * $dbu)}]
+            incr count
+        }
+    }
+    set margin [expr {round(1.0 * $dbu)}]
+    foreach marker $markers {
+        lassign $marker name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} { error "eco_route: no layer $name" }
+        set level [$layer getRoutingLevel]
+        set x1 [expr {round($x1 * $dbu) - $margin}]
+        set y1 [expr {round($y1 * $dbu) - $margin}]
+        set x2 [expr {round($x2 * $dbu) + $margin}]
+        set y2 [expr {round($y2 * $dbu) + $margin}]
+        foreach other [$tech getLayers] {
+            if {[$other getType] ne "ROUTING"} continue
+            if {abs([$other getRoutingLevel] - $level) > 1} continue
+            puts $handle "[$other getName] $x1 $y1 $x2 $y2"
+            incr count
+        }
+    }
+    close $handle
+    puts "eco_route: round $round, $count windows"
+
+    set odb_file $::build_dir/eco_round$round.odb
+    write_db $odb_file
+    exec openroad -python -no_init [file join $::eco_script_dir routed_wires.py] \
+        $odb_file $::build_dir/eco_wires_round$round.txt $windows >@ stdout 2>@ stderr
+    set held [hold_routed_nets $block $::build_dir/eco_wires_round$round.txt]
+    set restored 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && [restore_guides $net]} { incr restored }
+    }
+    puts "eco_route: round $round, $restored free nets given their guides again"
+    clear_access_points $block
+    set round_report $::reports/eco_route_drc_round$round.rpt
+    detailed_route -output_drc $round_report -droute_end_iter 64 -verbose 1
+    release_routed_nets $held
+    file delete $odb_file
+    return [llength [drc_markers $round_report]]
+}
