@@ -1184,3 +1184,30 @@ was not produced by that run.
      - --
      - --
      - ``idle_rebuild.rst`` (on slice-e7 and cluster-e13; shift +74.9 ps; skew 86.5 ps SS, insertion 610.2 ps)
+   * - cluster-e14
+     - routed repair without the wire-length limit
+     - +13.38
+     - 0
+     - +0.95
+     - --
+     - 4 (router, one spot)
+     - --
+     - ``idle_rebuild.rst`` section 4 (3 slew buffers, 27 resizes; the clone gate's nets timed without parasitics)
+   * - flat-14
+     - flat timing
+     - -13.7 (func, SS)
+     - -14.5
+     - +3.2 (SS), +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``idle_rebuild.rst`` section 4 (on slice-e7 and cluster-e14; slice 6 ``out_valid`` to the cloned clock gate, and ``s_axis_tdata[123]`` -0.8 ps; insertion 610.2 ps)
+   * - markers-trial
+     - rounds on the router's violations (scratch)
+     - --
+     - --
+     - --
+     - --
+     - 6 to 0
+     - --
+     - ``idle_rebuild.rst`` section 5 (on cluster-e13's repaired database; about an hour at four threads)

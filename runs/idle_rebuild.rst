@@ -198,29 +198,84 @@ and from the SRAM clock pins +305.1 ps; the SRAM inputs were not reported
 The latest clock pin is now a spine register of slice 6's collection
 capture stage (610.2 ps), where flat-12 read a slice register (609.8 ps).
 
-4. The routed repair without a wire-length limit (cluster-e14)
-==============================================================
+4. The routed repair without a wire-length limit (cluster-e14, flat-14)
+=======================================================================
 
 Commit 54c1e1f takes the wire-length limit out of the routed repair's
 ``repair_design``; the slew and capacitance limits stay, read from the
 extracted parasitics. ``make`` then built the cluster again from its
 routed repair, on cluster-r13, as cluster-e14: its swaps were the same as
 cluster-e13's, and ``repair_design`` added 3 buffers for slew and none for
-wire length; 31 cells new, resized or moved, 63 nets routed again. Its
-detailed route had not ended when this record was written.
+wire length; ``repair_timing`` made the same 27 resizes; 31 cells new,
+resized or moved, 63 nets routed again, 3,834 nets free in 1,134 windows,
+38,415 held. The detailed route ran 49 iterations in 63 minutes (peak 25.2
+GB) and ended with 4 violations, a spacing and three end-of-line keep-outs
+on M2 at (156.77, 570.10) um between ``u_spine/gen_feeder[3].u_feeder/_0658_``
+(free) and ``_1404_`` (held), the spot that cluster-e13 also left. Read
+from its extraction: setup +13.38 ps at SS (``last_count_north[1]`` to
+``blocks[9]`` in the core registers), hold +0.95 ps, no slew or
+capacitance violation.
 
-5. Not run
+Flat timing on slice-e7 and cluster-e14 (flat-14, the same four sessions
+and ``clock_targets.py``):
+
+::
+
+   func  SS  setup -13.7 ps (2 endpoints, TNS -14.5 ps)    hold +3.2 ps
+   func  FF  setup +196.6 ps                               hold +3.1 ps
+   shift SS  setup +79.8 ps                                hold +3.2 ps
+   shift FF  setup +341.4 ps                               hold +3.1 ps
+   skew 86.5 ps SS, 75.9 ps FF; latest 610.2 ps (SS)
+   clock_targets: FAIL insertion 610.2 ps over 600
+
+The reset paths are met. The two misses are the path from slice 6's
+``out_valid`` to the cloned clock gate (-13.7 ps), which the flow times
+without parasitics (section 3), and the input ``s_axis_tdata[123]`` into
+``u_spine/u_stream_ingress/gen_entry[1].data[123]`` (-0.8 ps). The
+cluster's sign-off was not run on cluster-e14: the clone path and the four
+router violations would fail it.
+
+5. Names the SPEF reader does not find, and violations at held nets
+===================================================================
+
+Two changes to the routed repair follow from cluster-e13 and cluster-e14.
+Neither has run in a build.
+
+* Commit 10a2178: before the extraction, every cell and net whose name has
+  an unescaped divider before a part that is no module instance is
+  renamed, each divider, bracket and dot to an underscore. The SPEF reader
+  resolves a name through the module instances along its path, and
+  ``clone_1_u_spine`` is none. In a scratch session on cluster-e13's final
+  database the proc renamed exactly the clone gate and its gated clock
+  net. A first version, which also took escaped dividers (2,396 clock
+  buffers and nets renamed), was followed by an extraction and the flow's
+  timing: no SPEF warning, and the clone path read -9.2 ps at SS, where
+  flat timing reads -13.7 ps.
+* Commit 0a48cd9 (``flow/scripts/eco_markers.tcl``): after the first
+  route, each net named at a violation loses its wire and is routed again,
+  globally and in detail, with the nets near the markers and the new
+  guides free and every other net held, for up to two rounds; the nets
+  freed in a round get back the guides that they had before the first
+  route held them. Tried in a scratch session on cluster-e13's repaired
+  database and router report, with the held nets' guides taken from
+  cluster-r13's ``route.odb``: 6 violations, 6 nets routed again, 180
+  windows, 41,136 nets held, 871 free nets given their guides back; the
+  router went 356, 336, 336, 37, 7, 6, 6 and 0 violations and the round
+  ended with no marker (four threads, about an hour).
+
+6. Not run
 ==========
 
 * Cluster sign-off and the cluster's project checks (floorplan, cell
-  shares, scan shift, idle power) on cluster-e13: its setup and router
-  violations would fail sign-off, and the cores went to cluster-e14.
+  shares, scan shift, idle power) on cluster-e13 and cluster-e14: the
+  misses of sections 2 and 4 would fail sign-off, and the routed repair
+  with the changes of section 5 (cluster-e15) could not end in this pass.
 * ``make flat_timing`` on the layouts of record (release 1.2, slice-e5 and
   cluster-e9): they are not on this machine, and rebuilding them would
   take the cores of the rebuild above. Before flat-13 the new script had
   run only in a Tcl mock of its slack and summary sections, where a hold
   miss of -1.25 ps failed it; flat-13 failed it on a real setup miss.
-* A pass that frees the nets at the router's remaining violations and
-  routes them again: not written; cluster-e13's six spots show the need.
+* The input path from ``s_axis_tdata[123]`` (-0.8 ps in flat-14, met in
+  the flow's own timing): not looked into.
 * ``make handoff`` and the pin orders: the rebuild moves no pin, and no
   release was made.

@@ -28,9 +28,9 @@ north (stream input) and south (link output) strips.
 
 **Status: release 1.2; both levels sign off; the flat clock insertion and
 one flat input path are open in it. The current RTL has a signed-off slice
-(slice-e7); its cluster is routed and repaired (cluster-e13) but misses
-setup by 42.2 ps and leaves six router violations, and no cluster of the
-current flow signs off.**
+(slice-e7); its cluster is routed and repaired (cluster-e14) and meets the
+flow's own timing, but leaves four router violations and misses flat setup
+by 13.7 ps, and no cluster of the current flow signs off.**
 Release 1.2 (commit 0fb7177, tag `v1.2`)
 hands off the layouts slice-e5 and cluster-e9 (`make handoff`, described in
 `doc/integration.rst`). `make signoff` from a clean checkout of that commit
@@ -75,7 +75,13 @@ each between a free net and a held one. Flat timing on slice-e7 and
 cluster-e13 (flat-13) judges hold at SS for the first time and meets it
 (+3.2 ps; +3.1 ps at FF) with the SRAMs derated by 10%, and fails on that
 setup (-42.2 ps) and on insertion (610.2 ps). Commit 54c1e1f takes the
-wire-length limit out of the routed repair (`runs/idle_rebuild.rst`). The layouts of record are therefore
+wire-length limit out of the routed repair; rebuilt on it (cluster-e14) the
+cluster reads +13.38 ps at SS in its own timing and four router
+violations at one spot, and flat timing (flat-14) meets hold and misses
+setup by 13.7 ps on a path into a cloned clock gate whose nets the flow
+timed without parasitics. Commits 10a2178 (those names) and 0a48cd9 (rounds
+on the nets at the router's violations) mend both in the routed repair and
+have not been built yet (`runs/idle_rebuild.rst`). The layouts of record are therefore
 still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
@@ -119,9 +125,9 @@ figure and the run that produced it (runs are described in `runs/`).
 | Setup and hold at the cluster, sign-off | >= 0 | cluster-e11: +19.2 ps (SS); hold +3.1 ps (FF), +4.5 ps (TT), +4.3 ps (SS); cluster-e9: +7.1 ps, hold +3.1 ps (FF) | cluster-s15, cluster-s11 |
 | Cluster sign-off | SIGNOFF PASS | cluster-e9: SIGNOFF PASS, 30 checks with the lock check (29 without it); cluster-e11: routing and DRC fail on 3 corner-spacing spots, the other 27 checks pass | cluster-s12 (release run), cluster-s11 (recorded), cluster-s15 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s10 |
-| Setup and hold, flat | >= 0, setup at SS, hold at SS and FF | flat-13 (slice-e7, cluster-e13, SRAMs at 10%): func setup -42.2 ps (SS; 40 of 42 ends on the reset net of the routed repair, one slice-to-spine path -13.7 ps, one input -0.6 ps), hold +3.2 ps (SS) and +3.1 ps (FF); shift +74.9 ps setup, +3.2 / +3.1 ps hold. flat-12 (slice-e6, cluster-e11, SRAMs at 5%, hold at FF only): +2.0 ps setup, +3.1 ps hold; release 1.2: -3.2 ps setup (one input path), +3.1 ps hold (FF) | flat-13, flat-12, flat-10 (release run), `make flat_timing` |
-| Skew, flat | <= 100 ps | 86.5 ps over all registers and SRAM clock pins (SS), 75.9 ps (FF); flat-12: 81.8, 76.3 ps; release 1.2: 85.4 ps, 83.0 ps | flat-13, flat-12, flat-10 |
-| Insertion delay, flat | <= 600 ps | 610.2 ps (SS); flat-12: 609.8 ps; release 1.2: 638.0 ps; 745.2 ps before the lanes | flat-13, flat-12, flat-10, flat-7 |
+| Setup and hold, flat | >= 0, setup at SS, hold at SS and FF | flat-14 (slice-e7, cluster-e14, SRAMs at 10%): func setup -13.7 ps (SS; a path into a cloned clock gate, and one input -0.8 ps), hold +3.2 ps (SS) and +3.1 ps (FF); shift +79.8 ps setup. flat-13 (cluster-e13): func setup -42.2 ps (40 of 42 ends on the reset net of the routed repair), the same hold. flat-12 (slice-e6, cluster-e11, SRAMs at 5%, hold at FF only): +2.0 ps setup, +3.1 ps hold; release 1.2: -3.2 ps setup (one input path), +3.1 ps hold (FF) | flat-14, flat-13, flat-12, flat-10 (release run), `make flat_timing` |
+| Skew, flat | <= 100 ps | 86.5 ps over all registers and SRAM clock pins (SS), 75.9 ps (FF); flat-12: 81.8, 76.3 ps; release 1.2: 85.4 ps, 83.0 ps | flat-14, flat-13, flat-12, flat-10 |
+| Insertion delay, flat | <= 600 ps | 610.2 ps (SS); flat-12: 609.8 ps; release 1.2: 638.0 ps; 745.2 ps before the lanes | flat-14, flat-13, flat-12, flat-10, flat-7 |
 | Slice clock pins from `core_clk` (SS) | <= 290 ps, spread <= 30 ps | 341.3 to 353.4 ps, spread 12.1 ps (columns); 360.4 to 375.7 ps (release 1.2); 457.3 to 479.2 ps before the lanes | cluster-r11, cluster-r9 (extracted), cluster-r8 |
 | Clock-pin slew at TT, slice | <= 60 ps | 27.2 ps at the registers (slice-s10); SRAM clock pins 55.2 ps at SS | slice-s10, slice-r11 |
 | Clock-pin slew at TT, cluster | <= 60 ps | 59.8 ps at the worst register clock pin, passed | cluster-s11 |
@@ -169,8 +175,8 @@ synthesis.
 
 ## Open items
 
-- The flat clock insertion is 610.2 ps at SS against 600 (flat-13, on
-  slice-e7 and cluster-e13; 609.8 ps in flat-12, 638.0 ps in release 1.2). With a gcell column
+- The flat clock insertion is 610.2 ps at SS against 600 (flat-13 and
+  flat-14, on slice-e7 and cluster-e13 and -e14; 609.8 ps in flat-12, 638.0 ps in release 1.2). With a gcell column
   for each lane net the lane nets keep 89 to 99% of their wire on M7 and
   bring `core_clk` to the slice pins in 341.3 to 353.4 ps (cluster-r11)
   against the budget's 290; the north path passes seven buffers, 208 ps of
@@ -191,23 +197,27 @@ synthesis.
   ended its 64 iterations with six violations (a short, a spacing and
   three end-of-line keep-outs on M2, and a spacing on M3 beside a clock
   net), each between a free net and a held
-  one, which it cannot move (`runs/idle_rebuild.rst`). No cluster of the
-  current flow has a sign-off.
-- Cluster-e13 misses setup by 42.2 ps at SS in the flow's timing and in
+  one, which it cannot move, and cluster-e14 four at one of the same spots
+  (`runs/idle_rebuild.rst`). Commit 0a48cd9 routes the nets at such
+  violations again in up to two rounds; tried on cluster-e13 in a scratch
+  session, a round left none, but no build has run with it. No cluster of
+  the current flow has a sign-off.
+- Cluster-e13 missed setup by 42.2 ps at SS in the flow's timing and in
   flat timing (flat-13), on the reset net from `north_reset` to the core
   registers: the routed repair's `repair_design` split that net with a
   BUFx2 for wire length, timed with no wire. Commit 54c1e1f drops the
-  wire-length limit there; the cluster rebuilt on it from the routed repair
-  (cluster-e14) has no result in this record yet. Flat timing also misses
-  by 13.7 ps from slice 6's `out_valid` to the enable of a cloned clock
-  gate in the spine, whose pins and gated clock net the flow's sessions do
-  not find in their SPEF, so that the routed repair times them without
-  parasitics, and by 0.6 ps from `s_axis_tdata[123]`.
+  wire-length limit there, and cluster-e14 meets those paths. Flat timing
+  on cluster-e14 (flat-14) misses by 13.7 ps from slice 6's `out_valid` to
+  the enable of a cloned clock gate in the spine, whose pins and gated
+  clock net the flow's sessions did not find in their SPEF, so that the
+  routed repair timed them without parasitics (renamed before extraction
+  since commit 10a2178, not yet built), and by 0.8 ps from
+  `s_axis_tdata[123]`, which the flow's own timing meets.
 - Flat timing judges hold at SS as well as at FF, and setup at both
   corners, with the SRAMs derated by 10% as in the slice's own timing. On
   slice-e7 and cluster-e13 (flat-13) hold is met at SS (+3.2 ps) and FF
-  (+3.1 ps). It has not run on the layouts of release 1.2, which are not on
-  the machine that ran this pass.
+  (+3.1 ps), as on cluster-e14 (flat-14). It has not run on the layouts of
+  release 1.2, which are not on the machine that ran this pass.
 - The `wl_credit` input path, -3.2 ps in release 1.2's flat timing, now has
   its register beside the pin; flat-12 meets setup (+2.0 ps at SS, on
   another input path), but no cluster built with it has signed off yet.
