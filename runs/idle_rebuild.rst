@@ -228,6 +228,11 @@ and ``clock_targets.py``):
    skew 86.5 ps SS, 75.9 ps FF; latest 610.2 ps (SS)
    clock_targets: FAIL insertion 610.2 ps over 600
 
+On cluster-e14 the project's floorplan check passed (9 of 9, ``make
+cluster_check``) and the cell shares passed (``scripts/cell_shares.tcl``
+on ``final.odb``: 41,457 standard cells, hold buffers 7.27% of the
+standard-cell area, SLVT 16.70% of the cells).
+
 The reset paths are met. The two misses are the path from slice 6's
 ``out_valid`` to the cloned clock gate (-13.7 ps), which the flow times
 without parasitics (section 3), and the input ``s_axis_tdata[123]`` into
@@ -266,8 +271,9 @@ Neither has run in a build.
 6. Not run
 ==========
 
-* Cluster sign-off and the cluster's project checks (floorplan, cell
-  shares, scan shift, idle power) on cluster-e13 and cluster-e14: the
+* Cluster sign-off, and the cluster's scan shift and idle power checks,
+  on cluster-e13 and cluster-e14 (the floorplan and cell-share checks ran
+  on cluster-e14 only): the
   misses of sections 2 and 4 would fail sign-off, and the routed repair
   with the changes of section 5 (cluster-e15) could not end in this pass.
 * ``make flat_timing`` on the layouts of record (release 1.2, slice-e5 and
