@@ -39,6 +39,7 @@ source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] eco_markers.tcl]
 
 read_db $::env(ECO_ODB)
+load_guides $::env(ECO_ODB) $build_dir/eco_guides.txt
 source $platform_dir/setRC.tcl
 source [file join [file dirname [info script]] cluster_rc.tcl]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
@@ -167,6 +168,7 @@ foreach name [dict keys $before] {
 puts "eco_route: [llength $changed] cells new, resized or moved, $removed removed, [llength $touched] nets routed again"
 foreach name $changed { puts "eco_route: changed $name [[[$block findInst $name] getMaster] getName]" }
 foreach net $touched {
+    forget_guides $net
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -287,6 +289,7 @@ foreach lib [[ord::get_db] getLibs] {
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 release_routed_nets $held
+restore_all_guides $block "after the first route"
 
 # Violations left between a free and a held net, which the router does not
 # move: up to two rounds on the nets at them (eco_markers.tcl).

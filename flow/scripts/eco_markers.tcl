@@ -14,9 +14,40 @@
 
 set ::eco_script_dir [file dirname [file normalize [info script]]]
 
-# The guides of each held net, kept before hold_routed_nets clears them, so
-# that a round may free the net again with its guides.
+# The guides of each held net, so that a net freed again after a route gets
+# the guides that it had before it was held. The router needs a guide for
+# every net that it routes, and hold_routed_nets clears a held net's guides.
+# On cluster-e15 the first round stopped with DRT-0218 ("guide is not
+# connected to design") on three nets freed again with the guides kept at
+# the first hold, and a net at a violation that had been held got no guide
+# from the incremental global route, which started with 38,415 nets
+# without guides. So the guides are read from the database before the
+# edits (load_guides), for every net that the edits leave alone; a net
+# that the edits changed or made keeps the guides that it has when it is
+# first held (keep_guides). After each route every free net without
+# guides gets its own back (restore_all_guides), before anything else
+# reads the database.
 set ::held_guides [dict create]
+proc load_guides {odb_file guides_file} {
+    exec openroad -python -no_init [file join $::eco_script_dir routed_guides.py] \
+        $odb_file $guides_file >@ stdout 2>@ stderr
+    set handle [open $guides_file r]
+    while {[gets $handle line] >= 0} {
+        set fields [split $line " "]
+        if {[llength $fields] != 8} { error "eco_route: unparsed line in $guides_file: $line" }
+        lassign $fields name layer via_layer x1 y1 x2 y2 congested
+        dict lappend ::held_guides $name \
+            [list $layer [expr {$via_layer eq "-" ? "" : $via_layer}] $x1 $y1 $x2 $y2 $congested]
+    }
+    close $handle
+    puts "eco_route: guides of [dict size $::held_guides] nets read from $odb_file"
+}
+
+# A net whose pins the edits changed must not get the guides of before.
+proc forget_guides {net} {
+    dict unset ::held_guides [$net getName]
+}
+
 proc keep_guides {net} {
     if {[dict exists $::held_guides [$net getName]]} return
     set guides {}
@@ -39,6 +70,21 @@ proc restore_guides {net} {
         odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
     }
     return 1
+}
+
+# Every free net without guides gets its guides back; a routed net with two
+# pins or more that has none left stops the run.
+proc restore_all_guides {block what} {
+    set restored 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getGuides]]} continue
+        if {[restore_guides $net]} { incr restored; continue }
+        if {[$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            error "eco_route: routed net [$net getName] has no guides to restore"
+        }
+    }
+    puts "eco_route: $what, $restored nets given their guides again"
+    return $restored
 }
 
 # Markers of a detailed_route -output_drc report: {layer x1 y1 x2 y2 nets},
@@ -148,15 +194,11 @@ proc route_markers_again {report round} {
     exec openroad -python -no_init [file join $::eco_script_dir routed_wires.py] \
         $odb_file $::build_dir/eco_wires_round$round.txt $windows >@ stdout 2>@ stderr
     set held [hold_routed_nets $block $::build_dir/eco_wires_round$round.txt]
-    set restored 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL" && [restore_guides $net]} { incr restored }
-    }
-    puts "eco_route: round $round, $restored free nets given their guides again"
     clear_access_points $block
     set round_report $::reports/eco_route_drc_round$round.rpt
     detailed_route -output_drc $round_report -droute_end_iter 64 -verbose 1
     release_routed_nets $held
+    restore_all_guides $block "after round $round"
     file delete $odb_file
     return [llength [drc_markers $round_report]]
 }
