@@ -1211,3 +1211,39 @@ was not produced by that run.
      - 6 to 0
      - --
      - ``idle_rebuild.rst`` section 5 (on cluster-e13's repaired database; about an hour at four threads)
+   * - cluster-e15
+     - routed repair with the renamed clone and a marker round
+     - +13.38
+     - 0
+     - +0.95
+     - --
+     - 4 after the first route, 0 after one round
+     - 41,457 cells
+     - ``idle_rebuild.rst`` section 6 (the make run's first round stopped on DRT-0218; finished from its round database with commit 27cf082's guide procs)
+   * - flat-15
+     - flat timing
+     - -0.8 (func, SS)
+     - -0.8
+     - +3.2 (SS), +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``idle_rebuild.rst`` section 7 (on slice-e7 and cluster-e15; ``s_axis_tdata[123]`` only; shift +79.8 ps; skew 86.5 ps, insertion 610.2 ps)
+   * - cluster-s16
+     - sign-off with ``--record`` (fails)
+     - +13.38 (SS)
+     - 0
+     - +0.98 (FF)
+     - --
+     - 55 corner spacing (routing check); DRC 48 (M2.S.6, M3.S.6)
+     - 41,457 cells
+     - ``idle_rebuild.rst`` section 8 (26 checks passed; fails clock-pin slew at TT on one leaf net, 66.0 ps, and corner spacing between rerouted and held nets; DRC on the same spots)
+   * - leaf-trial
+     - leaf buffer moved to its sinks (scratch)
+     - --
+     - --
+     - +1.09 (FF)
+     - --
+     - 0 (router)
+     - --
+     - ``idle_rebuild.rst`` section 8 (on cluster-e15's ``eco.odb``; sinks 23.5 to 24.0 ps at SS, from 68.6)

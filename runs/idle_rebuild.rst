@@ -244,7 +244,7 @@ router violations would fail it.
 ===================================================================
 
 Two changes to the routed repair follow from cluster-e13 and cluster-e14.
-Neither has run in a build.
+Both ran in cluster-e15 (section 6).
 
 * Commit 10a2178: before the extraction, every cell and net whose name has
   an unescaped divider before a part that is no module instance is
@@ -268,20 +268,206 @@ Neither has run in a build.
   router went 356, 336, 336, 37, 7, 6, 6 and 0 violations and the round
   ended with no marker (four threads, about an hour).
 
-6. Not run
+6. The routed repair with both mends (cluster-e15)
+==================================================
+
+``make cluster_gds build/wdec_cluster/final.spef FLOW_THREADS=6`` on
+commit a05b3eb ran the routed repair again on cluster-r13. Its first
+session renamed the cloned clock gate and its gated clock net
+(``eco: 2 cells and nets renamed``), and no session of the repair warned
+of a name missing from its SPEF (no STA-1648 or STA-1650). The swaps and
+the resizing were those of cluster-e14 (233 swaps in 21 register groups,
+33 clock buffers and 7 signal drivers to SLVT; 6 detour buffers, 3 slew
+buffers, 27 resizes; 31 cells new, resized or moved, 63 nets routed
+again, 1,134 windows, 38,415 nets held). Its first detailed route ran 49
+iterations in 51 minutes 53 seconds (peak 25.9 GB) and ended with the four
+violations of cluster-e14, between ``_0658_`` (free) and ``_1404_`` (held)
+in feeder 3.
+
+The first round on them then stopped the stage: the router refused three
+feeder nets near the spot with DRT-0218 ("guide is not connected to
+design") after DRT-0215 warnings that their pins had no guide, and
+``_1404_``, held in the first route, came out of the round's incremental
+global route with neither guides nor wire. The database that the round
+wrote before its detailed route (``eco_round1.odb``) showed the state:
+the 3,793 nets that the first route left free still had their guides, the
+38,415 held ones had none, since holding a net clears its guides, and the
+incremental global route had started from that database. A scratch
+session on ``eco_round1.odb`` that gave every held net the guides that it
+had in the database before the edits (``eco_swaps.odb``) and held the
+round's nets as the round does reached the router's first iteration with
+no DRT-0215 or DRT-0218 (stopped there).
+
+Commit 27cf082 therefore reads the guides of every net from the database
+before the edits (``routed_guides.py``), drops them for the nets of the
+changed cells, which keep their own, and gives every free net without
+guides its guides back after each route, before the next round reads the
+database; a routed net with two pins or more and no guides to restore
+stops the run.
+
+The make run had already spent its first route, so the stage was finished
+from ``eco_round1.odb`` in a session of its own at twelve threads with the
+procs of commit 27cf082 (``load_guides``, the guides of the 54 nets of the
+changed cells dropped as ``forget_guides`` does, ``restore_all_guides``,
+then the remainder of ``cluster_eco_route.tcl`` from the marker rounds on):
+38,415 nets got their guides back, the round routed ``_0658_`` and
+``_1404_`` again in 65 windows with 42,068 nets held, and the router went
+30, 17, 17 and 0 violations in 4 minutes 57 seconds (peak 9.3 GB):
+``eco_route: 0 router violations left``, and no net without wire. That
+session read the SDC without ``::clock_tree_built``, which the resumed
+part does not set, so its own timing (-373.2 ps) had no port budgets and
+no clock latency; the extracted-timing section was run again on the
+written database with it set. Read from its extraction (cluster-e15): setup
++13.38 ps at SS, hold +0.95 ps at FF, TNS 0, no slew or capacitance
+violation. ``make`` then wrote ``final.odb``, the GDS and ``final.spef``
+from it, with the stage's stamp written for commit 27cf082 first. A make
+run of the whole routed repair with commit 27cf082 has not been made; the
+stamp says that its inputs are those of commit 27cf082, and the result
+stands on the resumed session above.
+
+The floorplan check passed (9 of 9) and the cell shares passed
+(``scripts/cell_shares.tcl`` on ``final.odb``: 41,457 standard cells, hold
+buffers 7.27% of the standard-cell area, SLVT 16.71% of the cells).
+
+7. Flat timing on slice-e7 and cluster-e15 (flat-15)
+=====================================================
+
+The four sessions of ``make flat_timing`` ran two at a time with the
+recipe's variables, then ``scripts/clock_targets.py`` on the func SS
+summary:
+
+::
+
+   func  SS  setup -0.8 ps (1 endpoint, TNS -0.8 ps)      hold +3.2 ps
+   func  FF  setup +211.9 ps                              hold +3.1 ps
+   shift SS  setup +79.8 ps                               hold +3.2 ps
+   shift FF  setup +341.4 ps                              hold +3.1 ps
+   skew 86.5 ps SS, 75.9 ps FF; earliest 523.8 ps, latest 610.2 ps (SS)
+   clock_targets: FAIL insertion 610.2 ps over 600
+
+The path into the cloned clock gate, -13.7 ps in flat-14, no longer misses.
+The one setup miss is the input ``s_axis_tdata[123]`` into
+``u_spine/u_stream_ingress/gen_entry[1].data[123]`` (-0.8 ps, as in
+flat-14). Its input budget starts 365 ps after the clock at the flat
+design's mean register, a slice register (578.8 ps), so later than in the
+cluster's own timing, where the path meets setup; and the data passes
+three hold buffers (``hold17734``, ``hold17551``, ``hold17552``, each an
+RVT ``HB4xp67``, 105.0, 108.3 and 151.9 ps at SS) and an input buffer. In
+a scratch ``sta`` session that loads the design as ``flat_timing.tcl``
+does (func), the same endpoint has +234.8 ps of hold at SS and +103.3 ps
+at FF; with ``hold17552`` swapped to the SLVT ``HB4xp67`` of the same
+footprint (``replace_cell``) it reads +61.1 ps of setup at SS and +88.3 ps
+of hold at FF. That swap has not been made in the layout: its hold at the
+cluster's own sign-off was not read, and it would need the cluster's
+sign-off again.
+
+8. Sign-off and project checks on cluster-e15 (cluster-s16)
+===========================================================
+
+``signoff run signoff/wdec_cluster.toml -j 8 --record --out
+/var/cache/wdec/runs/cluster-s16`` on cluster-e15, with the pending rows of
+cluster-s15 (routing, drc) taken out. Its first start was ended by the
+kernel's out-of-memory killer about 13 minutes in, while the four flat
+timing sessions, the scan shift and the idle power ran beside it; it was
+started again with the others at the kernel's first choice for a kill,
+and that run is cluster-s16. Rows for its clocks and routing failures
+were added to ``signoff/pending`` while it ran, after each check had
+failed; the drc row after its end. It ended SIGNOFF FAIL in 151 minutes:
+
+::
+
+   setup/SS +13.38 ps (func), hold/FF +0.98 ps, hold/TT +3.18 ps, hold/SS +3.17 ps
+   mean register (port budgets) 519.7 ps SS, 416.2 ps TT, 360.1 ps FF
+   port skew 30.5 ps; signal slew 286.5 ps worst (SS); clock skew 83.2 ps
+   ir drop 1.81% VDD (u_slice0), 1.85% VSS (u_slice7); power 687.9 mW (TT)
+   mutants 28 of 30, control 18 of 20; lines 99.9%, branches 99.5%
+   FAIL clocks: slew/func/TT and slew/shift/TT 66.043 ps (at most 60), 19 of 11412 pins over
+   FAIL routing: Corner_Spacing M2 1, M3 48, M4 6
+   FAIL drc: M2.S.6 1, M3.S.6 47 (the deck ran on 505 of the die's 2,523 windows)
+   SIGNOFF FAIL wdec_cluster (not signed off): 26 passed; failed: routing, drc, clocks
+
+The routing check's 55 markers each lie between a net that the routed
+repair's first route left free (3,834 nets) and one that it held as
+special wiring (38,415, listed in ``eco_wires.txt``), to which the router
+does not keep the LEF58 corner spacing; the router's own count saw none.
+They sit mostly in the north and south strips and beside the spine's
+collection stages. cluster-e11, with only the touched nets free, left
+three such spots (cluster-s15); freeing the nets near the change widened
+the edge between free and held wires. A run of the router's own checker
+(``drt::check_drc``) on the whole of cluster-e15's ``eco.odb`` in a
+scratch session grew past 35 GB and was ended by the kernel (it had been
+set as the first choice for a kill), so whether it sees these spots is
+not known.
+
+The one failing check is ``clocks``: the clock-pin slew at TT is 66.043 ps
+against 60 at ``u_spine/gen_feeder[6].u_feeder/beat_count[1]``, 19 of
+11,412 pins over, in modes func and shift. All 19 hang on one leaf net,
+``clknet_3_5_0_spine_clk_tap_ungated_16_near_clk``: its BUFx12f (SLVT
+since the repair's swaps) stands at (131.44, 842.13) um and its 21 sinks
+at y = 804.9 to 815.4 um, with 60.5 um of wire. The tree stage put it
+there (the same place in ``cts.odb``, ``global_route.odb``, ``route.odb``
+and ``eco_swaps.odb``). In scratch sessions on the final database and
+SPEF with one corner loaded, its sinks see 68.6 ps at SS and 66.0 ps at
+TT, and it is the only clock net over 60 ps at TT; the next at SS (66.4
+ps, a leaf of slice 6's collection capture stage) reads 53.1 ps at TT.
+Among the 1,003 clock nets with register sinks its driver is also the
+farthest from its sinks' bounding box (30.1 um; the next 23.5 um). The
+routed repair judges only the signal slew bound, not the clock-pin bound
+at TT. The row ``wdec_cluster:clocks:slew/*`` in ``signoff/pending``
+names it.
+
+A trial in a scratch session on cluster-e15's ``eco.odb`` (four threads)
+moved that BUFx12f to its sinks' centroid, legalised it with every other
+cell locked (to (137.81, 810.54) um), and routed its input and output nets
+again by the routed repair's marker round (a made-up marker on each of
+the two nets; 129 windows, 41,953 nets held): the router ended with no
+violation. Extracted and timed with the routed repair's SDC, the 21 sinks
+see 23.5 to 24.0 ps at SS (68.1 to 68.6 ps before) and read at least
++15.9 ps of hold at their D and QN pins in that session, and a fresh session on the trial's database and SPEF
+reads the block's worst hold at +1.09 ps at FF (``s_axis_tvalid`` to
+``s_axis_tready``; +0.95 ps on cluster-e15). The trial session, which read
+the SDC twice, printed +12.38 ps of setup and -0.09 ps of hold; a fresh
+session read the hold as above, and the setup was not read again. The
+trial is not in the flow or the layout.
+
+On cluster-e15 the project's checks ran as below; each passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan (``scripts/check_floorplan.tcl``)
+     - 9 of 9 passed
+   * - cell shares (``scripts/cell_shares.tcl``)
+     - 41,457 standard cells; hold buffers 7.27% of the standard-cell
+       area; SLVT 16.71% of the cells
+   * - ``make cluster_scan_shift``
+     - all 17 chains shift through the slices, 91,844 flops (lengths 133
+       to 6,571), 2,434 s
+   * - ``make cluster_idle_power``
+     - idle standard-cell power 5.41% of full load (22.087 mW against
+       408.016 mW): spine 10.48%, each slice 4.95 to 4.97%; 3,145 s
+   * - ``make handoff``
+     - 26 views written from the present final databases; the pin orders
+       equal the committed ``doc/pin_order_cluster.txt`` and
+       ``doc/pin_order_slice.txt``
+
+9. Not run
 ==========
 
 * Cluster sign-off, and the cluster's scan shift and idle power checks,
   on cluster-e13 and cluster-e14 (the floorplan and cell-share checks ran
-  on cluster-e14 only): the
-  misses of sections 2 and 4 would fail sign-off, and the routed repair
-  with the changes of section 5 (cluster-e15) could not end in this pass.
+  on cluster-e14 only): the misses of sections 2 and 4 would have failed
+  sign-off.
 * ``make flat_timing`` on the layouts of record (release 1.2, slice-e5 and
   cluster-e9): they are not on this machine, and rebuilding them would
   take the cores of the rebuild above. Before flat-13 the new script had
   run only in a Tcl mock of its slack and summary sections, where a hold
   miss of -1.25 ps failed it; flat-13 failed it on a real setup miss.
-* The input path from ``s_axis_tdata[123]`` (-0.8 ps in flat-14, met in
-  the flow's own timing): not looked into.
-* ``make handoff`` and the pin orders: the rebuild moves no pin, and no
-  release was made.
+* A whole make run of the routed repair with commit 27cf082 (section 6),
+  and a ``make signoff`` from a clean checkout of the current flow.
+* The SLVT swap of ``hold17552`` on the ``s_axis_tdata[123]`` path
+  (section 7) and a fix of the leaf net of section 8 in the layout, and the
+  cluster's sign-off after either.
+* No release was made: the cluster of the current RTL does not sign off.
