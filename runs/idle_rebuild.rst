@@ -399,11 +399,8 @@ scratch session grew past 35 GB and was ended by the kernel (it had been
 set as the first choice for a kill). With ``-box {150000 65000 165000
 80000}`` (a 15 um square, eight threads) it ended in about two minutes and
 wrote three ``Corner Spacing`` markers on M3, in the report format that
-``drc_markers`` reads: the two spots of the routing check in that square,
-(156.63, 66.85) and (157.02, 71.37) um, and one at (157.60, 75.50) um
-between ``u_spine/capture_data[177]`` and
-``u_spine/gen_collect[1].u_middle/_078_``, which the routing check did not
-list.
+``drc_markers`` reads: the three spots of the routing check in that
+square, (156.63, 66.85), (157.02, 71.37) and (157.60, 75.50) um.
 
 The one failing check is ``clocks``: the clock-pin slew at TT is 66.043 ps
 against 60 at ``u_spine/gen_feeder[6].u_feeder/beat_count[1]``, 19 of

@@ -200,7 +200,7 @@ synthesis.
   a scratch session it grew past 35 GB and was ended by the kernel; with
   `-box` on a 15 um square at (150, 65) um it took about two minutes and
   listed three corner-spacing markers on M3 in the report format that the
-  marker rounds read, two of them the routing check's spots there.
+  marker rounds read, the routing check's three spots in that square.
 - The flat clock insertion is 610.2 ps at SS against 600 (flat-13 to
   flat-15, on slice-e7 and cluster-e13 to -e15; 609.8 ps in flat-12, 638.0
   ps in release 1.2). With a gcell column for each lane net the lane nets
