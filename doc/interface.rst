@@ -361,6 +361,5 @@ From the fifth apb_pclk cycle after ``apb_presetn`` falls no APB transfer
 completes (synchronizer 2 + 1, ready register 1), and the core domain runs on.
 After the APB reset, SCRATCH reads 0 and the first access in the first cycle
 after ``apb_presetn`` rises is handled normally. An access whose setup phase
-falls within two apb_pclk cycles after ``apb_presetn`` rises takes one more wait
-state. ``scan_out`` is 0 in the RTL, before
-scan insertion.
+falls within two apb_pclk cycles after ``apb_presetn`` rises can take one more
+wait state. ``scan_out`` is 0 in the RTL, before scan insertion.
