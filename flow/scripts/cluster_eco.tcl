@@ -15,7 +15,8 @@
 #   4. the launching registers of paths still short of hold take the next
 #      slower flavour, where their setup slack allows it,
 #   5. a group that captures an input path with little setup moves later
-#      by a slower flavour, for the input budgets seen flat.
+#      by a slower flavour, for the input budgets seen flat, and the delay
+#      cells of such a path take SLVT while its hold allows it.
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
@@ -472,6 +473,60 @@ proc later_input_captures {margin_ps max_steps} {
     return $moved
 }
 
+# Delay cells of hold repair on the input paths take part of those budgets:
+# flat-15 read -0.8 ps of setup at SS on s_axis_tdata[123] into the stream
+# ingress (+20.8 ps at this level in cluster-s16), through three RVT
+# HB4xp67 that left it +103.3 ps of hold at FF, and no capture group could
+# move later. On an input path with less than margin_ps of setup, the
+# delay cells take SLVT one at a time, from the capture end, while the
+# endpoint keeps hold_guard_ps of hold and no path of the block loses by it.
+proc faster_input_delays {margin_ps hold_guard_ps} {
+    set block [ord::get_db_block]
+    set inputs {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+        if {[regexp {clk|^scan_|^apb_|rst} $name]} continue
+        lappend inputs $name
+    }
+    set ends {}
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -slack_max $margin_ps \
+                      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    set swapped 0
+    foreach end $ends {
+        set pin [get_pins -quiet $end]
+        if {$pin eq ""} continue
+        set cells {}
+        foreach point [get_property [find_timing_paths -path_delay max -to $pin] points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq ""} continue
+            set name [get_full_name $cell]
+            if {[string match HB* [get_property $cell ref_name]] && $name ni $cells} { lappend cells $name }
+        }
+        set start [get_property $pin slack_max]
+        foreach name [lreverse $cells] {
+            set slack [get_property $pin slack_max]
+            if {$slack >= $margin_ps} break
+            set inst [$block findInst $name]
+            set old [flavour_of $inst]
+            set before [slack_totals]
+            if {![swap_flavour $inst SL]} continue
+            set hold [get_property $pin slack_min]
+            if {$hold < $hold_guard_ps || ![totals_kept $before [slack_totals]]} {
+                swap_flavour $inst $old
+                continue
+            }
+            incr swapped
+        }
+        puts [format "eco: input path to %s, setup %.1f to %.1f ps, hold %.1f ps" \
+            $end $start [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    puts "eco: $swapped delay cells on input paths under $margin_ps ps of setup to SLVT"
+    return $swapped
+}
+
 faster_slow_leaves 75.0
 faster_slow_signals 300.0
 balance_groups
@@ -479,6 +534,7 @@ faster_failing_paths 2.0 6
 skew_repair max 6
 skew_repair min 6
 later_input_captures 35.0 4
+faster_input_delays 30.0 20.0
 slower_hold_paths 4.0 30.0
 slower_hold_starts 3.0 20.0
 

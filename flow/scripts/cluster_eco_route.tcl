@@ -17,11 +17,15 @@
 #      line, so it does not see a detour,
 #   3. repair_timing resizes and buffers the paths with less than the setup
 #      margin, without cloning or pin swaps,
-#   4. the new and resized cells are legalised with every other cell locked,
+#   3a. a leaf buffer far from its registers, whose registers see too much
+#      clock-pin slew, moves to their centroid,
+#   4. the new, resized and moved cells are legalised with every other cell
+#      locked,
 #   5. the nets of those cells lose their wires and are routed again, global
 #      then detailed, with every other net held as it is (below),
-#   5a. violations left between a free and a held net are routed again in
-#      up to two rounds on the nets at them (eco_markers.tcl),
+#   5a. violations left between a free and a held net, and those that the
+#      router's checker finds over the free nets, are routed again in up to
+#      four rounds on the nets at them (eco_markers.tcl),
 #   6. the result is extracted in a child session and timed from that SPEF.
 #
 # Held wires: detailed_route on a routed database routes every net again (a
@@ -115,6 +119,64 @@ proc detour_buffers {bound_ps cell} {
 }
 
 # ----------------------------------------------------------------------------
+# Leaf buffers far from their registers
+# ----------------------------------------------------------------------------
+# The tree stage places each leaf buffer from estimated wires, and nothing
+# later moves it. On cluster-e15 a BUFx12f stood 38 um (x plus y) from the
+# middle of its 21 registers, which it reached over 60.5 um of wire; they
+# read 68.6 ps of clock-pin slew at SS here and 66.0 ps at TT in sign-off,
+# against 60 (cluster-s16). A clock net whose loads are all registers, two
+# or more, whose driver is a buffer more than distance_um from the loads'
+# centroid and whose worst register sees more than slew_ps at the slow
+# corner has its buffer put at the centroid; legalisation places it there,
+# and both its nets are routed again with the other touched nets. A scratch
+# trial of this move on cluster-e15 read 24 ps at those registers at SS and
+# left the worst hold at FF at +1.09 ps.
+proc centre_far_leaves {distance_um slew_ps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        set loads {}
+        set registers 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set registers 0; break }
+            lappend loads $iterm
+        }
+        if {!$registers || [llength $loads] < 2} continue
+        set sx 0.0
+        set sy 0.0
+        set worst 0.0
+        foreach iterm $loads {
+            set box [$iterm getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+        set cx [expr {$sx / [llength $loads]}]
+        set cy [expr {$sy / [llength $loads]}]
+        set box [$inst getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $cx)
+                             + abs(([$box yMin] + [$box yMax]) / 2.0 - $cy)) / $dbu}]
+        if {$distance <= $distance_um || $worst <= $slew_ps} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($cx - [$master getWidth] / 2.0)}] \
+            [expr {round($cy - [$master getHeight] / 2.0)}]
+        incr moved
+        puts [format "eco_route: leaf buffer %s moved %.1f um to the centroid of its %d registers (%.1f ps of slew at SS)" \
+            [$inst getName] $distance [llength $loads] $worst]
+    }
+    return $moved
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 # Delay cells (HB*) and the weakest sizes are kept out, as in synthesis:
@@ -137,6 +199,7 @@ set detoured [detour_buffers 300.0 BUFx4f_ASAP7_75t_SL]
 puts "eco_route: $detoured detoured nets buffered"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_pin_swap
+puts "eco_route: [centre_far_leaves 30.0 60.0] leaf buffers moved to their registers"
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -236,29 +299,23 @@ proc release_routed_nets {held} {
     puts "eco_route: [llength $held] nets released"
 }
 
-# Nets near the change are not held but left to the router, wires and
-# guides and all: the router does not keep the corner spacing of LEF58 rules
-# to special wires, and cluster-e11, routed with every other net held, left
-# three corner-spacing spots on M2 and M3 between a routed and a held net
-# (cluster-s15). The windows are the guides of the nets to route, each on
-# its own layer and widened by a little more than the rules' reach, and the
-# changed cells on M1 to M3, widened by two microns. Windows on every layer,
-# two microns wide, freed 16,475 nets, and the router had done a tenth of
-# its first iteration after 12 minutes (a trial, stopped).
+# Nets near the changed cells are not held but left to the router, wires
+# and guides and all, so that the new and moved pins find access: the
+# windows are the changed cells on M1 to M3, widened by two microns. The
+# router does not keep the corner spacing of LEF58 rules to special wires,
+# so a free net's new route can break it against a held one where the two
+# meet, and the more nets are free the more such edges there are: with the
+# guides of the nets to route as windows as well (widened by 0.2 um),
+# cluster-e15 freed 3,834 nets and sign-off read 55 corner-spacing spots at
+# their edge (cluster-s16), against three on cluster-e11 with every net
+# but the touched ones held (cluster-s15). Such spots are found after the
+# route by the router's checker and routed again (eco_markers.tcl).
 set dbu [$block getDbUnitsPerMicron]
-set guide_margin [expr {round(0.2 * $dbu)}]
 set cell_margin [expr {round(2.0 * $dbu)}]
 set handle [open $build_dir/eco_windows.txt w]
 set windows 0
 proc write_window {handle layer box margin} {
     puts $handle "$layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    foreach guide [$net getGuides] {
-        write_window $handle [[$guide getLayer] getName] [$guide getBox] $guide_margin
-        incr windows
-    }
 }
 foreach name $changed {
     foreach layer {M1 M2 M3} {
@@ -288,18 +345,28 @@ foreach lib [[ord::get_db] getLibs] {
 # Detailed routing
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set free [free_nets $block]
 release_routed_nets $held
 restore_all_guides $block "after the first route"
 
 # Violations left between a free and a held net, which the router does not
-# move: up to two rounds on the nets at them (eco_markers.tcl).
+# move, and those that it does not report, which its checker finds over the
+# free nets once the router reports none: up to four rounds on the nets at
+# them (eco_markers.tcl).
 set report $reports/eco_route_drc.rpt
 set left [llength [drc_markers $report]]
-for {set round 1} {$left > 0 && $round <= 2} {incr round} {
-    set left [route_markers_again $report $round]
+set round 0
+while 1 {
+    if {!$left} {
+        set report [check_free_region $block $free route$round]
+        set left [llength [drc_markers $report]]
+    }
+    if {!$left || $round == 4} break
+    incr round
+    lassign [route_markers_again $report $round] left free
     set report $reports/eco_route_drc_round$round.rpt
 }
-puts "eco_route: $left router violations left"
+puts "eco_route: $left violations left after $round rounds"
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue

@@ -6,11 +6,12 @@
 # release_routed_nets and write_window it uses. The held-wire route can end
 # with violations between a free net and a held one, which the router does
 # not move: cluster-e13 ended its 64 iterations with six, a short and five
-# spacing or end-of-line markers, each between a free and a held net. In
-# each round, every net named at a violation loses its wire and is routed
-# again, global then detailed; the nets near the markers and near the new
-# guides are free, with the guides that they had before they were first
-# held, and every other net is held, as in the first route.
+# spacing or end-of-line markers, each between a free and a held net. Others
+# the router does not report at all (the box check, below). In each round,
+# every net named at a violation loses its wire and is routed again, global
+# then detailed; the nets near the markers are free, with the guides that
+# they had before they were first held, and every other net is held, as in
+# the first route.
 
 set ::eco_script_dir [file dirname [file normalize [info script]]]
 
@@ -126,13 +127,119 @@ proc clear_access_points {block} {
     }
 }
 
-# One round on the markers of REPORT; returns the markers left.
+# ----------------------------------------------------------------------------
+# Box check of the free nets
+# ----------------------------------------------------------------------------
+# The router judges its own routes against the held wires only in part: on
+# cluster-e15 it ended the repair with no violation, and sign-off read 55
+# corner-spacing markers, each between a net that the first route left free
+# and one that it held (cluster-s16). So after each route the router's own
+# checker runs over the region of the nets that were free in it, in a
+# session of its own (eco_check.tcl), and its markers start the next round.
+# A check of the whole die grew past 35 GB and was stopped; a box of 50 by
+# 300 um took a minute and 7.5 GB.
+
+# Nets that the route left free: routed and not special (held nets are
+# special until they are released). Read before the release.
+proc free_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Boxes, in database units, over the tiles of TILE_UM that the guides of
+# NETS touch (each guide widened by a micron): the tiles of a row are joined
+# into runs of at most RUN tiles, and equal runs of neighbouring rows into
+# boxes of at most RUN rows.
+proc region_boxes {block nets tile_um run} {
+    set dbu [$block getDbUnitsPerMicron]
+    set tile [expr {round($tile_um * $dbu)}]
+    set die [$block getDieArea]
+    set columns [expr {([$die xMax] + $tile - 1) / $tile}]
+    set rows [expr {([$die yMax] + $tile - 1) / $tile}]
+    set marked [dict create]
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set i1 [expr {max(0, ([$box xMin] - $dbu) / $tile)}]
+            set i2 [expr {min($columns - 1, ([$box xMax] + $dbu) / $tile)}]
+            set j1 [expr {max(0, ([$box yMin] - $dbu) / $tile)}]
+            set j2 [expr {min($rows - 1, ([$box yMax] + $dbu) / $tile)}]
+            for {set j $j1} {$j <= $j2} {incr j} {
+                for {set i $i1} {$i <= $i2} {incr i} { dict set marked $j $i 1 }
+            }
+        }
+    }
+    # runs of each row: {first last}
+    set runs [dict create]
+    foreach j [lsort -integer [dict keys $marked]] {
+        set first ""
+        foreach i [lsort -integer [dict keys [dict get $marked $j]]] {
+            if {$first ne "" && $i == $last + 1 && $i - $first < $run} { set last $i; continue }
+            if {$first ne ""} { dict lappend runs $j [list $first $last] }
+            set first $i
+            set last $i
+        }
+        dict lappend runs $j [list $first $last]
+    }
+    set boxes {}
+    set open [dict create]
+    for {set j 0} {$j <= $rows} {incr j} {
+        set here [expr {[dict exists $runs $j] ? [dict get $runs $j] : {}}]
+        # a run open since row START goes on while the same run stands in this row
+        foreach key [dict keys $open] {
+            set start [dict get $open $key]
+            if {$key in $here && $j - $start < $run} continue
+            lassign $key first last
+            lappend boxes [list [expr {$first * $tile}] [expr {$start * $tile}] \
+                [expr {min(($last + 1) * $tile, [$die xMax])}] [expr {min($j * $tile, [$die yMax])}]]
+            dict unset open $key
+        }
+        foreach key $here {
+            if {![dict exists $open $key]} { dict set open $key $j }
+        }
+    }
+    return $boxes
+}
+
+# Checks the boxes over NETS on the database as it stands; returns the
+# report, in the format that drc_markers reads.
+proc check_free_region {block nets name} {
+    set boxes [region_boxes $block $nets 50.0 3]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set area [expr {$area + ($x2 - $x1) * ($y2 - $y1) / double($dbu) / $dbu}]
+    }
+    puts [format "eco_route: %s, %d nets checked in %d boxes of %.0f um2" $name [llength $nets] [llength $boxes] $area]
+    set odb_file $::build_dir/eco_check.odb
+    set boxes_file $::build_dir/eco_check_boxes.txt
+    set report $::reports/eco_check_$name.rpt
+    set handle [open $boxes_file w]
+    foreach box $boxes { puts $handle $box }
+    close $handle
+    write_db $odb_file
+    file delete $report
+    exec env ECO_CHECK_ODB=$odb_file ECO_CHECK_BOXES=$boxes_file ECO_CHECK_REPORT=$report \
+        openroad -no_init -exit [file join $::eco_script_dir eco_check.tcl] >@ stdout 2>@ stderr
+    file delete $odb_file
+    if {![file exists $report]} { error "eco_route: the check wrote no report $report" }
+    puts "eco_route: $name, [llength [drc_markers $report]] markers in the free region"
+    return $report
+}
+
+# One round on the markers of REPORT; returns the router's markers left and
+# the nets that were free in the round's route.
 proc route_markers_again {report round} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
     set dbu [$block getDbUnitsPerMicron]
     set markers [drc_markers $report]
-    if {![llength $markers]} { return 0 }
+    if {![llength $markers]} { error "eco_route: round $round without markers" }
     set nets {}
     foreach marker $markers {
         foreach name [lindex $marker 5] {
@@ -158,17 +265,14 @@ proc route_markers_again {report round} {
     }
     global_route -end_incremental -congestion_report_file $::reports/congestion_eco_round$round.rpt
 
-    # Windows: the new guides, as in the first route, and each marker
-    # widened by a micron on its layer and the layers next to it.
+    # Windows: each marker widened by a micron on its layer and the layers
+    # next to it, so that the held nets at it are free as well. The new
+    # guides are no window: a trial on cluster-e15 that took them too freed
+    # 10,685 nets for 58 markers, clock nets' guides among them, and its
+    # route had 1,129 violations at 40% of its first iteration.
     set windows $::build_dir/eco_windows_round$round.txt
     set handle [open $windows w]
     set count 0
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            write_window $handle [[$guide getLayer] getName] [$guide getBox] [expr {round(0.2 * $dbu)}]
-            incr count
-        }
-    }
     set margin [expr {round(1.0 * $dbu)}]
     foreach marker $markers {
         lassign $marker name x1 y1 x2 y2
@@ -197,8 +301,9 @@ proc route_markers_again {report round} {
     clear_access_points $block
     set round_report $::reports/eco_route_drc_round$round.rpt
     detailed_route -output_drc $round_report -droute_end_iter 64 -verbose 1
+    set free [free_nets $block]
     release_routed_nets $held
     restore_all_guides $block "after round $round"
     file delete $odb_file
-    return [llength [drc_markers $round_report]]
+    return [list [llength [drc_markers $round_report]] $free]
 }
