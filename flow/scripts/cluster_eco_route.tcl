@@ -299,23 +299,35 @@ proc release_routed_nets {held} {
     puts "eco_route: [llength $held] nets released"
 }
 
-# Nets near the changed cells are not held but left to the router, wires
-# and guides and all, so that the new and moved pins find access: the
-# windows are the changed cells on M1 to M3, widened by two microns. The
-# router does not keep the corner spacing of LEF58 rules to special wires,
-# so a free net's new route can break it against a held one where the two
-# meet, and the more nets are free the more such edges there are: with the
-# guides of the nets to route as windows as well (widened by 0.2 um),
-# cluster-e15 freed 3,834 nets and sign-off read 55 corner-spacing spots at
-# their edge (cluster-s16), against three on cluster-e11 with every net
-# but the touched ones held (cluster-s15). Such spots are found after the
-# route by the router's checker and routed again (eco_markers.tcl).
+# Nets near the change are not held but left to the router, wires and
+# guides and all, so that the touched nets find room along their routes and
+# the new and moved pins find access: the windows are the guides of the
+# nets to route, each on its own layer and widened by 0.2 um, and the
+# changed cells on M1 to M3, widened by two microns. Windows on every
+# layer, two microns wide, freed 16,475 nets, and the router had done a
+# tenth of its first iteration after 12 minutes (a trial, stopped). With
+# the changed cells alone as windows the first route had spent 16 minutes
+# in its first iterations with 1,012 violations after the first when it
+# was stopped (cluster-e16, a run ended by a memory shortage). The router
+# does not keep the corner spacing of LEF58 rules to special wires, so a
+# free net's new route can break it against a held one where the two meet:
+# cluster-e15 freed 3,834 nets and sign-off read 55 such spots at their
+# edge (cluster-s16). They are found after the route by the router's
+# checker and routed again (eco_markers.tcl).
 set dbu [$block getDbUnitsPerMicron]
+set guide_margin [expr {round(0.2 * $dbu)}]
 set cell_margin [expr {round(2.0 * $dbu)}]
 set handle [open $build_dir/eco_windows.txt w]
 set windows 0
 proc write_window {handle layer box margin} {
     puts $handle "$layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    foreach guide [$net getGuides] {
+        write_window $handle [[$guide getLayer] getName] [$guide getBox] $guide_margin
+        incr windows
+    }
 }
 foreach name $changed {
     foreach layer {M1 M2 M3} {

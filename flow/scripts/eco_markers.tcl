@@ -265,15 +265,18 @@ proc route_markers_again {report round} {
     }
     global_route -end_incremental -congestion_report_file $::reports/congestion_eco_round$round.rpt
 
-    # Windows: each marker widened by a micron on its layer and the layers
-    # next to it, so that the held nets at it are free as well. The new
-    # guides are no window: a trial on cluster-e15 that took them too freed
-    # 10,685 nets for 58 markers, clock nets' guides among them, and its
-    # route had 1,129 violations at 40% of its first iteration.
+    # Windows: each marker widened by 0.1 um on its layer and the layers
+    # next to it, so that the held nets at it are free as well, and few
+    # others: each net that a round frees is routed anew and meets held
+    # wires along its way. A scratch round on cluster-e15 that took the new
+    # guides as windows too, and markers widened by a micron, freed 10,685
+    # nets for 58 markers and had 1,129 violations at 40% of its first
+    # iteration; with 0.1 um and no guide windows it freed 350 nets for 48
+    # markers and ended with 2.
     set windows $::build_dir/eco_windows_round$round.txt
     set handle [open $windows w]
     set count 0
-    set margin [expr {round(1.0 * $dbu)}]
+    set margin [expr {round(0.1 * $dbu)}]
     foreach marker $markers {
         lassign $marker name x1 y1 x2 y2
         set layer [$tech findLayer $name]
@@ -300,7 +303,10 @@ proc route_markers_again {report round} {
     set held [hold_routed_nets $block $::build_dir/eco_wires_round$round.txt]
     clear_access_points $block
     set round_report $::reports/eco_route_drc_round$round.rpt
-    detailed_route -output_drc $round_report -droute_end_iter 64 -verbose 1
+    # A round's last markers stay from about the tenth iteration on (the
+    # scratch round above: 2 from its 7th iteration to its 48th), so it
+    # stops at 24.
+    detailed_route -output_drc $round_report -droute_end_iter 24 -verbose 1
     set free [free_nets $block]
     release_routed_nets $held
     restore_all_guides $block "after round $round"
