@@ -1247,3 +1247,30 @@ was not produced by that run.
      - 0 (router)
      - --
      - ``idle_rebuild.rst`` section 8 (on cluster-e15's ``eco.odb``; sinks 23.5 to 24.0 ps at SS, from 68.6)
+   * - check-trial
+     - the router's checker in boxes (scratch)
+     - --
+     - --
+     - --
+     - --
+     - 58 in the free region
+     - --
+     - ``idle_rebuild.rst`` section 9 (on cluster-e15's ``eco.odb``; a 4 um gcell grid gives sign-off's corner-spacing spots, the routed grid adds end-of-line markers)
+   * - round-trial
+     - marker round with 0.1 um windows (scratch)
+     - --
+     - --
+     - --
+     - --
+     - 48 to 2 (router)
+     - --
+     - ``idle_rebuild.rst`` section 9 (350 nets freed; the second round stopped on DRT-0218 with guides read from ``eco.odb``)
+   * - cluster-e16
+     - routed repair of commit 61ec870 (stopped)
+     - --
+     - --
+     - --
+     - --
+     - 1,012 after the first iteration
+     - --
+     - ``idle_rebuild.rst`` section 9 (ended by the kernel for memory in its first route; leaf buffer moved, 18 input delay cells to SLVT)

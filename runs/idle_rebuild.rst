@@ -456,8 +456,75 @@ On cluster-e15 the project's checks ran as below; each passed.
        equal the committed ``doc/pin_order_cluster.txt`` and
        ``doc/pin_order_slice.txt``
 
-9. Not run
-==========
+9. The router's checker, marker rounds and a stopped repair (cluster-e16)
+=========================================================================
+
+Commit 61ec870 adds three steps to the routed repair, and commit 5f5a864
+changes two of them after the runs below. Neither has yet produced a
+layout: cluster-e15 (section 6) is still the cluster in the build folder,
+and its sign-off is cluster-s16.
+
+*The router's checker.* Scratch sessions ran ``drt::check_drc -box`` on
+cluster-e15's ``eco.odb`` at six or twelve threads (scratch scripts, not
+in the repository):
+
+=============================  ==============  =======  ========  =========================================
+Box (um)                       gcell grid      time     peak      markers
+=============================  ==============  =======  ========  =========================================
+147-167 x 61-81                as routed       14 s     --        5 corner spacing (two on M2 that
+                                                                  sign-off does not list)
+120-160 x 90-130               as routed       19 s     --        25: 9 corner spacing, end-of-line
+                                                                  keep-out, end-of-line and metal spacing
+120-170 x 0-900                as routed       283 s    42.0 GB   503 (296 end-of-line keep-out)
+120-160 x 90-130               1.87 um         17 s     --        9 corner spacing
+120-170 x 0-300                1.87 um         58 s     9.8 GB    24 corner spacing, 4 keep-out, 1 end-of-line
+120-160 x 90-130               4 um            23 s     --        9 corner spacing
+120-170 x 0-300                4 um            61 s     7.5 GB    25 corner spacing
+=============================  ==============  =======  ========  =========================================
+
+The routed grid is 0.57 um. Sign-off's routing check lists 9 spots in the
+40 um box and 24 in the 50 x 300 um strip (cluster-s16), so the repair's
+check (``eco_check.tcl``) sets a 4 um grid in a session of its own, where
+the grid is not written back. ``check_free_region`` covers the guides of
+the free nets with 50 um tiles joined into boxes of at most 150 um a side:
+over the 3,793 nets that cluster-e15's first route left free (those not in
+its ``eco_wires.txt``) that gave 13 boxes of 111,369 um2, checked in 305 s
+at twelve threads and 416 s at four, with 58 markers, against sign-off's
+55 on the whole die.
+
+*Marker rounds.* From those markers, scratch rounds of
+``route_markers_again`` on the same database:
+
+* with the windows of commit 61ec870 (the new guides of the 108 nets at
+  the markers, and each marker widened by a micron on three layers) the
+  round freed 10,685 nets; at four threads beside another run it had 1,129
+  violations at 40% of its first iteration after 11.6 minutes and 23.4 GB,
+  and was stopped;
+* with the markers widened by 0.1 um and no guide windows (commit 5f5a864)
+  a round from 48 markers (a check over 1,462 nets, since that session read
+  a held-net list that the run below had rewritten) routed 91 nets again,
+  freed 350, and its router went from 565 violations after the first
+  iteration to 2 from the seventh to the last (48th); the round's report
+  holds one marker, metal spacing on M3 between ``net564`` and the clock
+  root net of ``gen_collect[1].u_south``, and the session counted 2. Its
+  second round routed 4 nets again and stopped with DRT-0218 (guides not connected) on four nets whose guides
+  that session had read from cluster-e15's ``eco.odb``, where the flow
+  reads them from the swapped database before its edits; whether the flow
+  meets it is not known. No check ran after the first round.
+
+*cluster-e16, stopped.* A make run of commit 61ec870 (the first route
+freeing only the nets near the changed cells) made 18 SLVT swaps of delay
+cells on input paths under 30 ps (``s_axis_tdata[123]`` from +28.2 to
++90.1 ps at this level, hold +60.3 ps), moved the leaf buffer of section 8
+by 38.0 um to the centroid of its 21 registers (68.6 ps of slew at SS),
+changed 16 cells and routed 33 nets again, with 40,741 nets held. Its
+first route had 1,012 violations after the first iteration and was then
+ended by the kernel's out-of-memory killer (24.1 GB), with the two scratch
+rounds above running beside it. A make run of commit 5f5a864 was started
+and stopped at once, for want of time in the session.
+
+10. Not run
+===========
 
 * Cluster sign-off, and the cluster's scan shift and idle power checks,
   on cluster-e13 and cluster-e14 (the floorplan and cell-share checks ran
@@ -470,7 +537,8 @@ On cluster-e15 the project's checks ran as below; each passed.
   miss of -1.25 ps failed it; flat-13 failed it on a real setup miss.
 * A whole make run of the routed repair with commit 27cf082 (section 6),
   and a ``make signoff`` from a clean checkout of the current flow.
-* The SLVT swap of ``hold17552`` on the ``s_axis_tdata[123]`` path
-  (section 7) and a fix of the leaf net of section 8 in the layout, and the
-  cluster's sign-off after either.
+* The routed repair of commit 5f5a864 (section 9) in a make run, and so
+  the leaf-buffer move, the input delay-cell swaps and the check rounds in
+  a layout, and the cluster's sign-off, flat timing and project checks
+  after them.
 * No release was made: the cluster of the current RTL does not sign off.

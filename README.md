@@ -75,8 +75,16 @@ one that it held as special wiring) and `drc` (48 of the same spots,
 M2.S.6 and M3.S.6). Flat timing on slice-e7 and cluster-e15
 (flat-15) meets hold at SS (+3.2 ps) and FF (+3.1 ps) in both modes and
 skew (86.5 ps), and misses setup by 0.8 ps on the input
-`s_axis_tdata[123]` and insertion (610.2 ps against 600). The layouts of
-record are therefore still those of release 1.2. Release 1.0 (commit
+`s_axis_tdata[123]` and insertion (610.2 ps against 600). Commits 61ec870
+and 5f5a864 then add three steps to the cluster's routed repair: a leaf
+buffer far from its registers moves to their centroid, the hold delay
+cells of input paths short of setup take SLVT, and after each route the
+router's own checker runs over the free nets and its markers start the
+next marker round. No make run of the repair with them has finished (the
+one of commit 61ec870, cluster-e16, was ended by the kernel for memory in
+its first route, `runs/idle_rebuild.rst`, section 9), so cluster-e15 was
+made by the flow before them and `make` would run the repair again. The
+layouts of record are therefore still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
 named by the commit whose files built its layouts.
@@ -182,8 +190,10 @@ synthesis.
   sinks' centroid and its two nets routed again with every other net held
   left no router violation, 23.5 to 24.0 ps at the sinks at SS, and the
   block's worst hold at +1.09 ps at FF (`runs/idle_rebuild.rst`, section
-  8). That move is not yet a stage of the flow, and the cluster's sign-off
-  after it has not been run.
+  8). Commit 61ec870 makes the move a step of the routed repair
+  (`centre_far_leaves`, for a leaf buffer more than 30 um from its
+  registers' centroid whose registers see more than 60 ps at SS); it has
+  not yet run to a layout, nor has the cluster's sign-off after it.
 - Cluster-e15 fails sign-off's routing check on 55 corner-spacing spots
   (1 on M2, 48 on M3, 6 on M4, cluster-s16); the DRC deck, on 505 of the
   die's 2,523 windows, marks 48 corner-spacing spots (M2.S.6, M3.S.6), and
@@ -193,14 +203,18 @@ synthesis.
   router does not keep the LEF58 corner spacing: the held-wire route of
   cluster-e11 left three such spots (cluster-s15), and freeing the nets
   near the change widened the edge between free and held wires. The
-  router's own count saw none of them. This OpenROAD has the router's
-  checker as `drt::check_drc`, which could list such spots after the held
-  wires are released, for the rounds of commit 0a48cd9 to route again; the
-  flow does not use it. Run on the whole of cluster-e15's routed repair in
-  a scratch session it grew past 35 GB and was ended by the kernel; with
-  `-box` on a 15 um square at (150, 65) um it took about two minutes and
-  listed three corner-spacing markers on M3 in the report format that the
-  marker rounds read, the routing check's three spots in that square.
+  router's own count saw none of them. Since commit 61ec870 the routed
+  repair runs the router's checker (`drt::check_drc -box`, on a 4 um gcell
+  grid, in a session of its own) over the free nets after each route, and
+  its markers start the next marker round, up to four. In scratch sessions
+  on cluster-e15 it listed 58 markers over the 3,793 free nets in 305 s;
+  with the routed 0.57 um grid it also gave end-of-line markers that
+  sign-off does not, and over a whole-height strip 42 GB. A round freeing
+  only the nets within 0.1 um of each marker (commit 5f5a864) took 48
+  markers to 2 router markers, and the next round stopped there on
+  DRT-0218, with guides read from a database that the flow does not read
+  them from (`runs/idle_rebuild.rst`, section 9). No make run of the
+  repair with the check has finished.
 - The flat clock insertion is 610.2 ps at SS against 600 (flat-13 to
   flat-15, on slice-e7 and cluster-e13 to -e15; 609.8 ps in flat-12, 638.0
   ps in release 1.2). With a gcell column for each lane net the lane nets
@@ -223,13 +237,17 @@ synthesis.
   the cluster's own reference register. The path passes three RVT hold
   buffers and has +103.3 ps of hold at FF there; in a scratch session the
   last of them swapped to SLVT read +61.1 ps of setup and +88.3 ps of
-  hold. The swap has not been made in the layout.
+  hold. Since commit 61ec870 the routed repair gives the delay cells of an
+  input path with less than 30 ps of setup SLVT while it keeps 20 ps of
+  hold; in the stopped run cluster-e16 that took this path to +90.1 ps at
+  the cluster level with +60.3 ps of hold. It is not yet in a layout.
 - Cluster-e15's routed repair was finished from the database that its
   make run wrote at the start of its first marker round, which had stopped
   on DRT-0218; the session ran the procs of commit 27cf082 on it
   (`runs/idle_rebuild.rst`, section 6). A whole make run of the routed
   repair with commit 27cf082 has not been made, nor a `make signoff` from
-  a clean checkout of the current flow.
+  a clean checkout of the current flow. The repair's scripts changed after
+  it (commits 61ec870 and 5f5a864), so `make` would now run it again.
 - Flat timing judges hold at SS as well as at FF, and setup at both
   corners, with the SRAMs derated by 10% as in the slice's own timing. On
   slice-e7 with cluster-e13 to -e15 (flat-13 to flat-15) hold is met at SS
