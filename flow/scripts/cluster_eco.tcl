@@ -555,3 +555,5 @@ exec env ECO_ODB=$build_dir/eco_swaps.odb ECO_SPEF=$build_dir/eco.spef ECO_OUT=$
     openroad -no_init -exit [file join [file dirname [file normalize [info script]]] cluster_eco_route.tcl] \
     > $build_dir/logs/eco_route.log 2>@ stderr
 puts "eco: resized and routed again, see logs/eco_route.log"
+set ::env(ECO_OUT) $build_dir/eco.odb
+source [file join [file dirname [file normalize [info script]]] eco_rounds.tcl]

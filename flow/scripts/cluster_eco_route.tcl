@@ -4,7 +4,8 @@
 # ============================================================================
 # Run by cluster_eco.tcl in a session of its own after the flavour swaps, on
 # the database that they wrote (ECO_ODB) and its extracted parasitics
-# (ECO_SPEF); it writes ECO_OUT. Flavour swaps keep every footprint and so
+# (ECO_SPEF); it writes ECO_OUT after the first route, with the nets that
+# the route left free (eco_free.txt). Flavour swaps keep every footprint and so
 # every wire, but they cannot mend a path whose wires are long and thin: on
 # cluster-e10 the enable of slice 7's collection middle-stage gate ran 500 um
 # through five SLVT BUFx3 on M3 and missed setup by 68.4 ps at SS after the
@@ -23,9 +24,10 @@
 #      locked,
 #   5. the nets of those cells lose their wires and are routed again, global
 #      then detailed, with every other net held as it is (below),
+# and then, each step in a session of its own (eco_rounds.tcl, eco_round.tcl):
 #   5a. violations left between a free and a held net, and those that the
 #      router's checker finds over the free nets, are routed again in up to
-#      four rounds on the nets at them (eco_markers.tcl),
+#      three rounds on the nets at them (eco_markers.tcl),
 #   6. the result is extracted in a child session and timed from that SPEF.
 #
 # Held wires: detailed_route on a routed database routes every net again (a
@@ -237,68 +239,6 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_route.rpt
 
-# ----------------------------------------------------------------------------
-# Held wires
-# ----------------------------------------------------------------------------
-# The shapes come from the database before the edits; a net whose wire was
-# destroyed above, or which repair removed, is not held, nor a net with a
-# shape near the change (below).
-proc hold_routed_nets {block shapes_file} {
-    set tech [[$block getDataBase] getTech]
-    set handle [open $shapes_file r]
-    set held {}
-    set current ""
-    set skip 0
-    set count 0
-    while {[gets $handle line] >= 0} {
-        set fields [split $line " "]
-        set name [lindex $fields 0]
-        if {$name ne $current} {
-            set current $name
-            set net [$block findNet $name]
-            set skip [expr {$net eq "NULL" || [$net getWire] eq "NULL"}]
-            if {$skip} continue
-            set swire [odb::dbSWire_create $net ROUTED]
-            lappend held [list $net [$net getWire]]
-        }
-        if {$skip} continue
-        set what [lindex $fields 1]
-        if {[string index $what 0] eq "@"} {
-            set via_name [string range $what 1 end]
-            set via [$tech findVia $via_name]
-            if {$via eq "NULL"} { set via [$block findVia $via_name] }
-            if {$via eq "NULL"} { error "eco_route: no via $via_name" }
-            odb::dbSBox_create $swire $via [lindex $fields 2] [lindex $fields 3] NONE
-        } else {
-            set layer [$tech findLayer $what]
-            if {$layer eq "NULL"} { error "eco_route: no layer $what" }
-            lassign [lrange $fields 2 5] x1 y1 x2 y2
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-        }
-        incr count
-    }
-    close $handle
-    foreach pair $held {
-        lassign $pair net wire
-        $wire detach
-        keep_guides $net
-        $net clearGuides
-        $net setSpecial
-    }
-    puts "eco_route: [llength $held] nets held with $count shapes"
-    return $held
-}
-
-proc release_routed_nets {held} {
-    foreach pair $held {
-        lassign $pair net wire
-        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
-        $net clearSpecial
-        $wire attach $net
-    }
-    puts "eco_route: [llength $held] nets released"
-}
-
 # Nets near the change are not held but left to the router, wires and
 # guides and all, so that the touched nets find room along their routes and
 # the new and moved pins find access: the windows are the guides of the
@@ -341,17 +281,7 @@ exec openroad -python -no_init [file join [file dirname [file normalize [info sc
     $::env(ECO_ODB) $build_dir/eco_wires.txt $build_dir/eco_windows.txt >@ stdout 2>@ stderr
 set held [hold_routed_nets $block $build_dir/eco_wires.txt]
 
-set access_indices {}
-foreach inst [$block getInsts] {
-    set index [$inst getPinAccessIdx]
-    if {$index >= 0 && $index ni $access_indices} { lappend access_indices $index }
-}
-foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        foreach index $access_indices { $master clearPinAccess $index }
-    }
-}
+clear_access_points $block
 
 # ----------------------------------------------------------------------------
 # Detailed routing
@@ -360,48 +290,6 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbo
 set free [free_nets $block]
 release_routed_nets $held
 restore_all_guides $block "after the first route"
-
-# Violations left between a free and a held net, which the router does not
-# move, and those that it does not report, which its checker finds over the
-# free nets once the router reports none: up to four rounds on the nets at
-# them (eco_markers.tcl).
-set report $reports/eco_route_drc.rpt
-set left [llength [drc_markers $report]]
-set round 0
-while 1 {
-    if {!$left} {
-        set report [check_free_region $block $free route$round]
-        set left [llength [drc_markers $report]]
-    }
-    if {!$left || $round == 4} break
-    incr round
-    lassign [route_markers_again $report $round] left free
-    set report $reports/eco_route_drc_round$round.rpt
-}
-puts "eco_route: $left violations left after $round rounds"
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    puts "eco_route: net [$net getName] has no wire"
-    incr unrouted
-}
-if {$unrouted} { error "eco_route: $unrouted nets without wire after routing" }
+write_free_nets $free $build_dir/eco_free.txt
 write_db $::env(ECO_OUT)
-
-# ----------------------------------------------------------------------------
-# Extracted timing
-# ----------------------------------------------------------------------------
-annotate_from_child $::env(ECO_OUT) $build_dir/eco_route.spef
-read_sdc $eco_sdc
-set_propagated_clock [all_clocks]
-foreach corner $corners { read_spef -corner $corner $build_dir/eco_route.spef }
-puts "eco_route: after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-    > $reports/eco_route_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-    > $reports/eco_route_hold.rpt
+puts "eco_route: first route written to $::env(ECO_OUT)"

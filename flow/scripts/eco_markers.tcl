@@ -2,8 +2,9 @@
 # eco_markers.tcl
 # Routes again the nets at the violations that a held-wire route left
 # ============================================================================
-# Sourced by cluster_eco_route.tcl, whose procs hold_routed_nets,
-# release_routed_nets and write_window it uses. The held-wire route can end
+# Sourced by cluster_eco_route.tcl, which makes the first held-wire route,
+# by eco_rounds.tcl, which runs the rounds below, and by eco_round.tcl, the
+# session of each round. The held-wire route can end
 # with violations between a free net and a held one, which the router does
 # not move: cluster-e13 ended its 64 iterations with six, a short and five
 # spacing or end-of-line markers, each between a free and a held net. Others
@@ -86,6 +87,69 @@ proc restore_all_guides {block what} {
     }
     puts "eco_route: $what, $restored nets given their guides again"
     return $restored
+}
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+# Every routed net with shapes in SHAPES_FILE (routed_wires.py) is held: its
+# shapes become a special wire, its own wire is detached and its guides are
+# kept and cleared. The file leaves out the nets with a shape in a window;
+# a net without wire (destroyed by the edits or a round) is not held.
+proc hold_routed_nets {block shapes_file} {
+    set tech [[$block getDataBase] getTech]
+    set handle [open $shapes_file r]
+    set held {}
+    set current ""
+    set skip 0
+    set count 0
+    while {[gets $handle line] >= 0} {
+        set fields [split $line " "]
+        set name [lindex $fields 0]
+        if {$name ne $current} {
+            set current $name
+            set net [$block findNet $name]
+            set skip [expr {$net eq "NULL" || [$net getWire] eq "NULL"}]
+            if {$skip} continue
+            set swire [odb::dbSWire_create $net ROUTED]
+            lappend held [list $net [$net getWire]]
+        }
+        if {$skip} continue
+        set what [lindex $fields 1]
+        if {[string index $what 0] eq "@"} {
+            set via_name [string range $what 1 end]
+            set via [$tech findVia $via_name]
+            if {$via eq "NULL"} { set via [$block findVia $via_name] }
+            if {$via eq "NULL"} { error "eco_route: no via $via_name" }
+            odb::dbSBox_create $swire $via [lindex $fields 2] [lindex $fields 3] NONE
+        } else {
+            set layer [$tech findLayer $what]
+            if {$layer eq "NULL"} { error "eco_route: no layer $what" }
+            lassign [lrange $fields 2 5] x1 y1 x2 y2
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        }
+        incr count
+    }
+    close $handle
+    foreach pair $held {
+        lassign $pair net wire
+        $wire detach
+        keep_guides $net
+        $net clearGuides
+        $net setSpecial
+    }
+    puts "eco_route: [llength $held] nets held with $count shapes"
+    return $held
+}
+
+proc release_routed_nets {held} {
+    foreach pair $held {
+        lassign $pair net wire
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        $wire attach $net
+    }
+    puts "eco_route: [llength $held] nets released"
 }
 
 # Markers of a detailed_route -output_drc report: {layer x1 y1 x2 y2 nets},
@@ -205,9 +269,29 @@ proc region_boxes {block nets tile_um run} {
     return $boxes
 }
 
-# Checks the boxes over NETS on the database as it stands; returns the
-# report, in the format that drc_markers reads.
-proc check_free_region {block nets name} {
+# Nets by name, one a line, between the session of a route and the next.
+proc write_free_nets {nets file} {
+    set handle [open $file w]
+    foreach net $nets { puts $handle [$net getName] }
+    close $handle
+}
+
+proc read_free_nets {block file} {
+    set nets {}
+    set handle [open $file r]
+    while {[gets $handle name] >= 0} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_route: no net $name of $file" }
+        lappend nets $net
+    }
+    close $handle
+    return $nets
+}
+
+# Checks the boxes over NETS on ODB_FILE, the database as it stands, in a
+# session of its own; returns the report, in the format that drc_markers
+# reads.
+proc check_free_region {block nets odb_file name} {
     set boxes [region_boxes $block $nets 50.0 3]
     set dbu [$block getDbUnitsPerMicron]
     set area 0.0
@@ -216,17 +300,14 @@ proc check_free_region {block nets name} {
         set area [expr {$area + ($x2 - $x1) * ($y2 - $y1) / double($dbu) / $dbu}]
     }
     puts [format "eco_route: %s, %d nets checked in %d boxes of %.0f um2" $name [llength $nets] [llength $boxes] $area]
-    set odb_file $::build_dir/eco_check.odb
     set boxes_file $::build_dir/eco_check_boxes.txt
     set report $::reports/eco_check_$name.rpt
     set handle [open $boxes_file w]
     foreach box $boxes { puts $handle $box }
     close $handle
-    write_db $odb_file
     file delete $report
     exec env ECO_CHECK_ODB=$odb_file ECO_CHECK_BOXES=$boxes_file ECO_CHECK_REPORT=$report \
         openroad -no_init -exit [file join $::eco_script_dir eco_check.tcl] >@ stdout 2>@ stderr
-    file delete $odb_file
     if {![file exists $report]} { error "eco_route: the check wrote no report $report" }
     puts "eco_route: $name, [llength [drc_markers $report]] markers in the free region"
     return $report
