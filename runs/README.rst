@@ -1274,3 +1274,30 @@ was not produced by that run.
      - 1,012 after the first iteration
      - --
      - ``idle_rebuild.rst`` section 9 (ended by the kernel for memory in its first route; leaf buffer moved, 18 input delay cells to SLVT)
+   * - cluster-e17
+     - routed repair of commit 5f5a864, carried on by the rounds of commit e582820
+     - +14.28
+     - 0
+     - +3.08
+     - --
+     - router 0 after three rounds; 50 in the check after round 3
+     - 41,457 cells
+     - ``idle_rebuild.rst`` section 10 (round 1 stopped on DRT-0218 as the session's second route; rounds in sessions of their own clear the router's markers, and the check's corner-spacing markers move rather than fall, 54 to 50)
+   * - flat-16
+     - flat timing
+     - +2.1 (func, SS)
+     - 0
+     - +3.2 (SS), +3.1 (FF)
+     - --
+     - --
+     - --
+     - ``idle_rebuild.rst`` section 11 (on slice-e7 and cluster-e17; every mode and corner passes; shift +80.2 ps; skew 86.6 ps, insertion 610.4 ps fails)
+   * - cluster-s17
+     - sign-off with ``--record`` (fails)
+     - +14.28 (SS)
+     - 0
+     - +3.08 (FF)
+     - --
+     - 46 corner spacing (routing check); DRC 45 (M2.S.6, M3.S.6)
+     - 41,457 cells
+     - ``idle_rebuild.rst`` section 11 (26 checks passed; clock-pin slew at TT 53.1 ps, and ``clocks`` failed only on its stale pending row; routing and DRC open on the corner-spacing spots of the repair's rounds)

@@ -523,7 +523,163 @@ ended by the kernel's out-of-memory killer (24.1 GB), with the two scratch
 rounds above running beside it. A make run of commit 5f5a864 was started
 and stopped at once, for want of time in the session.
 
-10. Not run
+10. Marker rounds in sessions of their own (cluster-e17)
+=======================================================
+
+``make cluster_gds build/wdec_cluster/final.spef FLOW_THREADS=6`` on
+commit 5f5a864 (cluster-e17) ran the routed repair on cluster-r13 again.
+Its swaps were those of cluster-e16 (18 SLVT delay cells on input paths
+under 30 ps, ``s_axis_tdata[123]`` from +28.2 to +90.1 ps at this level
+with +60.3 ps of hold); its resizing buffered six detoured nets, moved the
+leaf buffer ``clkbuf_3_5_0_spine_clk_tap_ungated_16_near_clk`` 38.0 um to
+the centroid of its 21 registers (68.6 ps of slew at SS), changed 16 cells
+and routed 33 nets again, with 941 windows and 39,079 nets held. Its first
+route, run alone on the machine, took 56 minutes 39 seconds (peak
+26.5 GB) from 1,436 violations after the first iteration to 4 after the
+last, between ``_0658_`` and ``_1404_`` in feeder 3, as on cluster-e15.
+About 3,130 nets were free in it.
+
+Round 1 on those four then stopped the stage with DRT-0218 ("guide is not
+connected to design") on ``_1291_``, ``_1391_`` and ``_1404_``, after
+DRT-0215 warnings for pins of ``_2346_``, ``_2347_``, ``_2403_`` and
+``_1497_``. The cells had not moved since ``route.odb``, and in the
+round's database (``eco_round1.odb``) the three nets' guides were those of
+``route.odb`` and covered those pins' gcells. The scratch round 2 of
+section 9 had stopped in the same way, and it too was the second
+``detailed_route`` of its session, while its round 1, the first, had run.
+
+Commit e582820 therefore ends the first session after the first route,
+which writes the database and its free nets (``eco_free.txt``), and runs
+each check, each round and the final extraction and timing in a session
+of its own (``eco_rounds.tcl``, ``eco_round.tcl``). The stopped run had
+left ``eco_round1.odb``, so the repair was carried on from it, outside
+``make``, with the environment of the stage:
+
+* ``eco_rounds.tcl`` with ``ECO_OUT`` set to a copy of ``eco_round1.odb``:
+  round 1 in its own session routed ``_0658_`` and ``_1404_`` again
+  (12 windows, 42,202 nets held) and the router went 1 and 0 violations.
+  Its check then covered only the round's six free nets and read six
+  corner-spacing markers in its 50 um box. That run was stopped in its
+  round 2, before it wrote anything: the first route had ended with
+  router markers, so no check had covered its ~3,130 free nets.
+* The check now covers every net that any route has left free (commit
+  e582820; ``eco_free.txt`` gains each round's nets). Built for this run
+  by a scratch script from the nets with a wire in ``eco_round1.odb``
+  that are not in the first route's ``eco_wires.txt``, and round 1's six:
+  3,134 nets. ``eco_rounds.tcl`` with ``ECO_ROUNDS_FROM=1`` on round 1's
+  database:
+
+  =====================  =========================================  ==========
+  Step                   Result                                     Time (min)
+  =====================  =========================================  ==========
+  check after round 1    3,134 nets, 11 boxes of 114,924 um2:       about 5
+                         54 markers (52 corner spacing, 45 on M3)
+  round 2                103 nets routed again, 162 windows,        35
+                         392 nets free; router 602 after the first
+                         iteration, 2 at its last (the 24th)
+  round 3                4 nets routed again, 16 free; router 30,   7
+                         16, 13 and 0
+  check after round 3    3,420 nets, 13 boxes of 117,424 um2:       about 8
+                         50 markers (46 corner spacing)
+  round 4                80 nets routed again; stopped in its first
+                         iteration (below)
+  =====================  =========================================  ==========
+
+None of the 50 spots of the last check is one of the 54 of the first.
+45 lie between a net that round 2 held and one that it routed; in 22 of
+the 23 such corner-spacing markers read by a scratch script, a shape of
+the held net has its convex corner at the marker (the free net's as well
+in three). So the router does not judge the convex corners of held
+(special) wires against its own routes, and a round leaves about as many
+corner-spacing markers as it clears, at new places along the nets that it
+frees. Round 4 was stopped, and commit e582820 keeps three rounds; with
+that bound the flow ends where this run did, with the check after round 3.
+The database after round 3 is ``eco.odb``; the stage's stamp was written
+for commit e582820 before it was last touched. The final extraction and
+timing (``eco_round.tcl finish``) first ran without ``::clock_tree_built``
+(-373.21 ps, no clock latency in the constraints) and was run again with
+it set, now in the script: setup +14.28 ps at SS, hold +3.08 ps at FF, TNS
+0, no slew or capacitance violation, no net without wire. ``make`` then
+wrote ``final.odb``, the GDS and ``final.spef`` without running the repair
+again.
+
+A make run of the whole routed repair with commit e582820 has not been
+made; cluster-e17 stands on the stopped run's first route and the
+sessions above.
+
+11. Sign-off, flat timing and project checks on cluster-e17 (cluster-s17, flat-16)
+=================================================================================
+
+``signoff run signoff/wdec_cluster.toml -j 8 --record --out
+/var/cache/wdec/runs/cluster-s17`` on cluster-e17, with the pending rows of
+cluster-s16 in place, ran beside the four flat timing sessions (two at a
+time), then the scan shift, the idle power run, ``make handoff`` and a
+clean-clone CI run of commit e582820.
+It ended SIGNOFF FAIL in about 124 minutes:
+
+::
+
+   setup/SS +14.28 ps (func), hold/FF +3.08 ps, hold/TT +3.17 ps, hold/SS +3.17 ps
+   mean register (port budgets) 519.7 ps SS, 416.2 ps TT, 360.1 ps FF
+   port skew 30.6 ps; signal slew 286.5 ps worst (SS); clock skew 83.3 ps
+   clock-pin slew at TT 53.081 ps (at most 60), 0 of 11412 pins over
+   ir drop 1.81% VDD (u_slice0), 1.85% VSS (u_slice7); power 687.9 mW (TT)
+   mutants 28 of 30, control 18 of 20; lines 99.9%, branches 99.5%
+   FAIL clocks: nothing fails under the pending row wdec_cluster:clocks:slew/*: remove the row
+   OPEN routing: Corner_Spacing M2 5, M3 40, M4 1
+   OPEN drc: M2.S.6 5, M3.S.6 40 (the deck ran on 505 of the die's 2,523 windows)
+   SIGNOFF FAIL wdec_cluster (not signed off): 26 passed; failed: clocks; open: routing, drc
+
+The leaf buffer's move cleared the clock-pin slew of cluster-s16 (66.0 ps
+at TT): the worst clock pin now reads 53.081 ps, at a register of slice 6's
+collection capture stage. ``clocks`` failed only on its stale pending row,
+which was then taken out; ``signoff run ... --only clocks --out
+/var/cache/wdec/runs/cluster-s17-clocks`` without it is reported below.
+Each of the 46 spots of the routing check lies within 0.5 um of a marker
+of the repair's check after round 3 (section 10); the DRC deck marks 45
+corner-to-corner spots on the same layers.
+
+Flat timing (flat-16) ran as ``make flat_timing`` does, its four sessions
+two at a time (scratch wrapper, logs copied to
+``/var/cache/wdec/runs/flat-16``):
+
+=============  ==========  ==========  ======================
+Mode, corner   Setup (ps)  Hold (ps)   Result
+=============  ==========  ==========  ======================
+func, SS       +2.1        +3.2        pass
+func, FF       +211.9      +3.1        pass
+shift, SS      +80.2       +3.2        pass
+shift, FF      +341.7      +3.1        pass
+=============  ==========  ==========  ======================
+
+``s_axis_tdata[123]`` no longer misses (-0.8 ps in flat-15). Skew is
+86.6 ps at SS (75.9 ps at FF) and passes; insertion is 610.4 ps at SS
+against 600 at ``u_spine/gen_collect[6].u_capture/out_data[1]`` and fails
+(``clock_targets.py``); the slice pins read 339.5 to 348.5 ps, as in
+flat-15.
+
+The project's checks on cluster-e17 (logs in
+``/var/cache/wdec/runs/cluster-e17-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan (``scripts/check_floorplan.tcl``)
+     - 9 of 9 passed
+   * - cell shares (``scripts/cell_shares.tcl``)
+     - 41,457 standard cells, 7,128.9 um2; hold buffers 7.27% of the
+       standard-cell area; SLVT 16.72% of the cells; passed
+   * - ``make cluster_scan_shift``
+     - all 17 chains shift through the slices, 91,844 flops, 2,461 s;
+       passed
+   * - ``make cluster_idle_power``
+     - idle standard-cell power 5.41% of full load (22.085 mW against
+       408.014 mW): spine 10.47%, each slice 4.95 to 4.97%; 3,013 s;
+       passed
+
+12. Not run
 ===========
 
 * Cluster sign-off, and the cluster's scan shift and idle power checks,
@@ -535,10 +691,7 @@ and stopped at once, for want of time in the session.
   take the cores of the rebuild above. Before flat-13 the new script had
   run only in a Tcl mock of its slack and summary sections, where a hold
   miss of -1.25 ps failed it; flat-13 failed it on a real setup miss.
-* A whole make run of the routed repair with commit 27cf082 (section 6),
-  and a ``make signoff`` from a clean checkout of the current flow.
-* The routed repair of commit 5f5a864 (section 9) in a make run, and so
-  the leaf-buffer move, the input delay-cell swaps and the check rounds in
-  a layout, and the cluster's sign-off, flat timing and project checks
-  after them.
+* A whole make run of the routed repair with commit 27cf082 (section 6)
+  or with commit e582820 (section 10), and a ``make signoff`` from a clean
+  checkout of the current flow.
 * No release was made: the cluster of the current RTL does not sign off.
