@@ -1300,4 +1300,4 @@ was not produced by that run.
      - --
      - 46 corner spacing (routing check); DRC 45 (M2.S.6, M3.S.6)
      - 41,457 cells
-     - ``idle_rebuild.rst`` section 11 (26 checks passed; clock-pin slew at TT 53.1 ps, and ``clocks`` failed only on its stale pending row; routing and DRC open on the corner-spacing spots of the repair's rounds)
+     - ``idle_rebuild.rst`` section 11 (26 checks passed; clock-pin slew at TT 53.1 ps, and ``clocks`` failed only on its stale pending row, passing without it in cluster-s17-clocks, a ``--only clocks`` run; routing and DRC open on the corner-spacing spots of the repair's rounds)

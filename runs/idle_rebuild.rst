@@ -633,8 +633,10 @@ It ended SIGNOFF FAIL in about 124 minutes:
 The leaf buffer's move cleared the clock-pin slew of cluster-s16 (66.0 ps
 at TT): the worst clock pin now reads 53.081 ps, at a register of slice 6's
 collection capture stage. ``clocks`` failed only on its stale pending row,
-which was then taken out; ``signoff run ... --only clocks --out
-/var/cache/wdec/runs/cluster-s17-clocks`` without it is reported below.
+which was then taken out; ``signoff run signoff/wdec_cluster.toml --only
+clocks -j 8 --out /var/cache/wdec/runs/cluster-s17-clocks`` without it
+ended ``PASS clocks 16 of 16 items passed`` (SIGNOFF PARTIAL, as any
+``--only`` run).
 Each of the 46 spots of the routing check lies within 0.5 um of a marker
 of the repair's check after round 3 (section 10); the DRC deck marks 45
 corner-to-corner spots on the same layers.
@@ -678,6 +680,11 @@ The project's checks on cluster-e17 (logs in
      - idle standard-cell power 5.41% of full load (22.085 mW against
        408.014 mW): spine 10.47%, each slice 4.95 to 4.97%; 3,013 s;
        passed
+   * - ``make handoff``
+     - 26 views written from the present final databases, passed; the
+       pin orders equal the committed ``doc/pin_order_cluster.txt`` and
+       ``doc/pin_order_slice.txt`` but for their instance counts (50,740
+       and 66,577 against 50,670 and 66,091 in the committed files)
 
 12. Not run
 ===========

@@ -62,8 +62,10 @@ short of setup SLVT, and after its first held-wire route runs the
 router's own checker over every net that a route has left free, each
 check and marker round in a session of its own (commit e582820). Its
 timing reads +14.28 ps of setup at SS and +3.08 ps of hold at FF.
-Sign-off on it (cluster-s17) passes 26 checks, timing and the clock-pin
-slew at TT among them (53.1 ps against 60), and fails `routing` (46
+Sign-off on it (cluster-s17) passes 26 checks, timing among them; its
+clock-pin slew at TT reads 53.1 ps against 60, and `clocks` passes
+without the pending row of the earlier layout's slew (cluster-s17-clocks).
+It fails `routing` (46
 corner-spacing markers) and `drc` (45 of the same spots, M2.S.6 and
 M3.S.6): the router does not judge the convex corners of the wires that
 the repair holds as special wiring, so each marker round clears
@@ -115,7 +117,7 @@ figure and the run that produced it (runs are described in `runs/`).
 | Global routing overflow | 0 | slice 0, cluster 0 | slice-r9, cluster-r9 |
 | Router markers, LVS shorts | 0 | slice 0 and 0; cluster-e17: router 0 (after three marker rounds), LVS 0 shorts, but 46 corner-spacing markers in the routing check; cluster-e9: 0 and 0 | slice-s8, cluster-s17, cluster-r9 and cluster-s11 |
 | Setup and hold at the cluster, sign-off | >= 0 | cluster-e17: +14.28 ps (SS); hold +3.08 ps (FF), +3.17 ps (TT), +3.17 ps (SS); cluster-e15: +13.38 ps, hold +0.98 ps (FF); cluster-e9: +7.1 ps, hold +3.1 ps (FF) | cluster-s17, cluster-s16, cluster-s11 |
-| Cluster sign-off | SIGNOFF PASS | cluster-e9: SIGNOFF PASS, 30 checks with the lock check (29 without it); cluster-e17: not signed off, 26 checks pass, routing and DRC (corner spacing) open, clocks failed on a stale pending row only; cluster-e15: clocks (clock-pin slew), routing and DRC fail | cluster-s12 (release run), cluster-s11 (recorded), cluster-s17, cluster-s16 |
+| Cluster sign-off | SIGNOFF PASS | cluster-e9: SIGNOFF PASS, 30 checks with the lock check (29 without it); cluster-e17: not signed off, 26 checks pass, routing and DRC (corner spacing) open, clocks failed on a stale pending row only and passes without it (cluster-s17-clocks); cluster-e15: clocks (clock-pin slew), routing and DRC fail | cluster-s12 (release run), cluster-s11 (recorded), cluster-s17, cluster-s16 |
 | DRC and LVS, slice | no class beyond a stock block's; no short | passed | slice-s10 |
 | Setup and hold, flat | >= 0, setup at SS, hold at SS and FF | flat-16 (slice-e7, cluster-e17, SRAMs at 10%): func setup +2.1 ps at SS, hold +3.2 ps (SS) and +3.1 ps (FF) in both modes; shift setup +80.2 ps. flat-15 (cluster-e15): -0.8 ps (one input path, `s_axis_tdata[123]`). Release 1.2: -3.2 ps setup (one input path), +3.1 ps hold (FF) | flat-16, flat-15, flat-10 (release run), `make flat_timing` |
 | Skew, flat | <= 100 ps | 86.6 ps over all registers and SRAM clock pins (SS), 75.9 ps (FF); flat-15: 86.5 ps; release 1.2: 85.4 ps, 83.0 ps | flat-16, flat-15, flat-10 |
