@@ -12,7 +12,7 @@ SLICE_RTL      := $(shell $(PYTHON) scripts/design_files.py designs/wdec_slice.j
 CLUSTER_RTL    := $(shell $(PYTHON) scripts/design_files.py design.json)
 SIM_MODELS     := tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.v
 
-.PHONY: all model model-test lint bench tail_check_selftest ci signoff clean
+.PHONY: all model model-test lint bench tail_check_selftest credit_reset_selftest ci signoff clean
 
 all: ci
 
@@ -38,6 +38,11 @@ bench:
 # run that fails must stop on the tail-read check.
 tail_check_selftest:
 	scripts/tail_check_selftest.sh build/tail_check_selftest
+
+# The input credit register of the link control loses its reset, and every
+# bench run must stop on a link-credit check at the cluster's ports.
+credit_reset_selftest:
+	scripts/credit_reset_selftest.sh build/credit_reset_selftest
 
 # ----------------------------------------------------------------------------
 # Implementation flow

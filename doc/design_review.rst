@@ -145,7 +145,13 @@ the design was changed where the case held. Testbench runs are named by their
      - The counter resets to LINK_CREDITS, the receiver's depth. The receiver
        is emptied in the same reset, has no credit pulse in flight when
        ``core_rst_n`` rises, and returns credits only for beats removed.
-     - ``resets`` (link state after each core reset); ``backpressure``
+     - every bench run: the bench's receiver returns a credit on each of
+       the first 16 edges of every core reset, power-up included, and the
+       runs' STATUS reads of the idle cluster (link credits 16),
+       ``backpressure``'s link beats with credits withheld (exactly 16) and
+       ``resets``' STATUS reads in traffic (at most 16) follow it. An input
+       credit register without its reset fails all 12 runs on these checks
+       (``make credit_reset_selftest``, ``runs/credit_reset.rst``)
    * - C1
      - The spine registers were balanced into the same window as the slice
        clock pins (at most 320 ps). The slice registers then arrive a whole

@@ -43,10 +43,12 @@ step model     python3 model/wdec_model.py --check
 step xcheck    scripts/xcheck.sh
 
 # ----------------------------------------------------------------------------
-# Bench with the bitstream buffer's tail-read check, and its self-test
+# Bench with the bitstream buffer's tail-read check, and the negative tests
+# of that check and of the link-credit checks
 # ----------------------------------------------------------------------------
-step bench                scripts/run_bench.sh $out/bench
-step tail_check_selftest  scripts/tail_check_selftest.sh $out/tail_check_selftest
+step bench                  scripts/run_bench.sh $out/bench
+step tail_check_selftest    scripts/tail_check_selftest.sh $out/tail_check_selftest
+step credit_reset_selftest  scripts/credit_reset_selftest.sh $out/credit_reset_selftest
 
 # ----------------------------------------------------------------------------
 # Slice flow through global placement, and the floorplan check

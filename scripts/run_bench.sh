@@ -13,7 +13,9 @@ bench=$(python3 scripts/design_files.py design.json bench)
 # The read-slot check is bound inside every slice, which the bench that
 # sign-off runs must not do, so it is listed here and not in design.json.
 checks=tb/wdec_bitbuf_checks.sv
-verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+# BENCH_VERILATOR_FLAGS adds Verilator options (--no-assert for a negative
+# test that must fail on the bench's own checks and not on the RTL's).
+verilator --binary --timing ${BENCH_VERILATOR_FLAGS:-} -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module wdec_cluster_tb -Mdir "$out/obj" -o wdec_cluster_tb \
   tb/models/*.sv tb/models/*.v $rtl $bench $checks > "$out/build.log" 2>&1
 

@@ -575,11 +575,20 @@ module wdec_cluster_tb;
       s_axis_tvalid <= offer_valid && reset_low_edges >= RESET_ENTRY_EDGES - 1;
       if (offer_valid)
         {s_axis_tlast, s_axis_tdest, s_axis_tdata} <= beat_of(offer_slice, beats_sent[offer_slice]);
-      wl_credit <= 1'b0;
+
+      // The receiver empties itself in the reset. It returns a credit on each of the first
+      // LINK_CREDITS edges of the reset, as many as a full receiver holds, and none after, so that
+      // no credit pulse is in flight when core_rst_n rises (every core reset here lasts at least
+      // 2 * LINK_CREDITS edges, which the exit below checks). The cluster ignores wl_credit during
+      // a core reset and holds LINK_CREDITS credits after it: the backpressure run's link beats
+      // and every STATUS read of the idle cluster check that.
+      wl_credit <= reset_low_edges <= LINK_CREDITS;
       full_rate_cycles = 0;
       last_progress_cycle = core_cycle;
     end else begin
       reset_high_edges++;
+      if (core_resets > 0 && reset_high_edges == 1 && reset_low_edges < 2 * LINK_CREDITS)
+        fail($sformatf("core reset of %0d edges, shorter than the receiver's credit return in it", reset_low_edges));
       if (core_resets > 0 && reset_high_edges <= RESET_EXIT_EDGES) begin
         if (s_axis_tready)
           fail($sformatf("s_axis_tready high %0d edges after core reset", reset_high_edges));

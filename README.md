@@ -148,7 +148,7 @@ content of their inputs changes.
 |---|---|
 | `make model` | writes the test cases under `tests/cases` from the reference model |
 | `make model-test` | the model's own tests |
-| `make bench`, `tail_check_selftest` | builds the testbench with Verilator, with the tail-read check bound into every slice, and runs its 12 entries; and the check's negative test |
+| `make bench`, `tail_check_selftest`, `credit_reset_selftest` | builds the testbench with Verilator, with the tail-read check bound into every slice, and runs its 12 entries; and the negative tests of the tail-read check and of the link-credit checks across a core reset |
 | `make slice_place`, `slice_final`, `slice_views`, `slice_gds` | the slice flow by stage |
 | `make cluster_place` and the other `cluster_` targets | the cluster flow by stage |
 | `make slice_scan_shift`, `cluster_scan_shift`, `scan_shift_selftest` | the scan shift simulation on a final layout, and its negative test |
@@ -161,8 +161,8 @@ content of their inputs changes.
 
 The test command is `bash .ci/run`, which calls `make ci`: the function checks
 of `signoff` (lock, design, bench, coverage, mutants), the four-state reset
-simulation, the project's bench run with the tail-read check and its
-self-test, the slice flow through global placement with the floorplan check,
+simulation, the project's bench run with the tail-read check, that
+check's self-test and the link-credit self-test, the slice flow through global placement with the floorplan check,
 `signoff --early` on the placed slice and on the synthesized cluster, the scan
 shift simulation on the placed slice with its self-test, and the cluster
 synthesis.
