@@ -61,6 +61,16 @@ First failing check of each run with the fault and ``--no-assert``:
   grant, 17 beats held by the receiver against 16 credits.
 - ``resets`` (seeds 1 and 2): STATUS during traffic 00011100.
 
+CI on commit 074e108 (``bash .ci/run`` on a clean clone, with an empty
+HOME and only PATH set): 13 of 13 steps passed, the new
+``credit_reset_selftest`` among them, in about 64 minutes. Its function
+checks (``signoff run signoff/wdec_cluster.toml --only
+lock,design,bench,coverage,mutants``): lock not applicable there (no lock
+folder beside the clone), design 14 of 14, bench 16 of 16 items (12 runs),
+coverage 99.9% of lines and 99.5% of branches, mutants 28 of 30 and 18 of
+20 in control logic (survivors 15, 26, 92 and 105; 92 is the spurious
+release after a core reset that the README lists as unseen at the ports).
+
 3. Not run
 ==========
 
