@@ -73,7 +73,7 @@ cluster_inputs_cts          = $(CLUSTER_DIR)/detail.stamp $(SLICE_VIEWS) $(SLICE
                               flow/scripts/clock_leaves.tcl flow/scripts/clock_trunk.tcl $(CLUSTER_COMMON)
 cluster_inputs_global_route = $(CLUSTER_DIR)/cts.stamp flow/scripts/cluster_route.tcl flow/scripts/cluster_rc.tcl flow/scripts/clock_trunk.tcl $(CLUSTER_COMMON)
 cluster_inputs_route        = $(CLUSTER_DIR)/global_route.stamp flow/scripts/cluster_detail_route.tcl flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl $(CLUSTER_COMMON)
-cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/cluster_eco.tcl flow/scripts/cluster_eco_route.tcl flow/scripts/eco_markers.tcl flow/scripts/eco_rounds.tcl flow/scripts/eco_round.tcl flow/scripts/eco_check.tcl flow/scripts/routed_wires.py flow/scripts/routed_guides.py flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl \
+cluster_inputs_eco          = $(CLUSTER_DIR)/route.stamp flow/scripts/cluster_eco.tcl flow/scripts/cluster_eco_route.tcl flow/scripts/eco_incremental.tcl flow/scripts/eco_rounds.tcl flow/scripts/eco_round.tcl flow/scripts/eco_check.tcl flow/scripts/eco_clock.tcl flow/scripts/cluster_rc.tcl \
                               flow/scripts/parasitics.tcl flow/scripts/extract_spef.tcl constraints/wdec_cluster_eco.sdc $(CLUSTER_COMMON)
 cluster_inputs_final        = $(CLUSTER_DIR)/eco.stamp flow/scripts/finish.tcl $(CLUSTER_COMMON)
 cluster_inputs_gds          = $(CLUSTER_DIR)/final.stamp flow/scripts/stream_gds.sh $(SLICE_VIEW_DIR)/wdec_slice.lef $(SLICE_DIR)/final.gds

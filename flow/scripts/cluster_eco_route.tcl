@@ -1,11 +1,11 @@
 # ============================================================================
 # cluster_eco_route.tcl
-# Routed repair of the cluster by resizing, buffering and held-wire routing
+# Routed repair of the cluster by resizing, buffering and incremental routing
 # ============================================================================
 # Run by cluster_eco.tcl in a session of its own after the flavour swaps, on
 # the database that they wrote (ECO_ODB) and its extracted parasitics
 # (ECO_SPEF); it writes ECO_OUT after the first route, with the nets that
-# the route left free (eco_free.txt). Flavour swaps keep every footprint and so
+# the route changed (eco_routed.txt). Flavour swaps keep every footprint and so
 # every wire, but they cannot mend a path whose wires are long and thin: on
 # cluster-e10 the enable of slice 7's collection middle-stage gate ran 500 um
 # through five SLVT BUFx3 on M3 and missed setup by 68.4 ps at SS after the
@@ -22,30 +22,29 @@
 #      clock-pin slew, moves to their centroid,
 #   4. the new, resized and moved cells are legalised with every other cell
 #      locked,
-#   5. the nets of those cells lose their wires and are routed again, global
-#      then detailed, with every other net held as it is (below),
+#   5. the nets of those cells lose their wires and are routed again,
+#      global then detailed, by the router's incremental mode, which takes
+#      every other routed net as its own route and moves it only where it
+#      meets a violation (eco_incremental.tcl),
 # and then, each step in a session of its own (eco_rounds.tcl, eco_round.tcl):
-#   5a. violations left between a free and a held net, and those that the
-#      router's checker finds over the free nets, are routed again in up to
-#      three rounds on the nets at them (eco_markers.tcl),
+#   5a. the router's checker runs over the region of the nets that the
+#      route changed, and the nets at its markers are routed again the same
+#      way, in up to three rounds,
 #   6. the result is extracted in a child session and timed from that SPEF.
 #
-# Held wires: detailed_route on a routed database routes every net again (a
+# A plain detailed_route on a routed database routes every net again (a
 # trial on cluster-e10 took 38 minutes and 27 GB for its first of many
-# iterations, for 34 changed nets). So every other routed net is held: its
-# shapes, read out by routed_wires.py, become special wires, which the
-# router takes as fixed obstacles (nets near the change excepted, below),
-# its own wire is detached and its guides cleared, and the net is marked special; after routing, the special wires
-# go and the wires are attached again. The access points that the earlier
-# routing stored are cleared first: with them, the router crashed while
-# writing its own back.
+# iterations, for 34 changed nets). The repair of commit 0b4e9f7 held
+# every net away from the change as special wiring instead, and the router
+# does not judge the convex corners of special wires against its own
+# routes: cluster-e17 kept 46 corner-spacing markers at the edge of the
+# held region after three marker rounds (cluster-s17).
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
-source [file join [file dirname [info script]] eco_markers.tcl]
+source [file join [file dirname [info script]] eco_incremental.tcl]
 
 read_db $::env(ECO_ODB)
-load_guides $::env(ECO_ODB) $build_dir/eco_guides.txt
 source $platform_dir/setRC.tcl
 source [file join [file dirname [info script]] cluster_rc.tcl]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
@@ -233,63 +232,19 @@ foreach name [dict keys $before] {
 puts "eco_route: [llength $changed] cells new, resized or moved, $removed removed, [llength $touched] nets routed again"
 foreach name $changed { puts "eco_route: changed $name [[[$block findInst $name] getMaster] getName]" }
 foreach net $touched {
-    forget_guides $net
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_route.rpt
 
-# Nets near the change are not held but left to the router, wires and
-# guides and all, so that the touched nets find room along their routes and
-# the new and moved pins find access: the windows are the guides of the
-# nets to route, each on its own layer and widened by 0.2 um, and the
-# changed cells on M1 to M3, widened by two microns. Windows on every
-# layer, two microns wide, freed 16,475 nets, and the router had done a
-# tenth of its first iteration after 12 minutes (a trial, stopped). With
-# the changed cells alone as windows the first route had spent 16 minutes
-# in its first iterations with 1,012 violations after the first when it
-# was stopped (cluster-e16, a run ended by a memory shortage). The router
-# does not keep the corner spacing of LEF58 rules to special wires, so a
-# free net's new route can break it against a held one where the two meet:
-# cluster-e15 freed 3,834 nets and sign-off read 55 such spots at their
-# edge (cluster-s16). They are found after the route by the router's
-# checker and routed again (eco_markers.tcl).
-set dbu [$block getDbUnitsPerMicron]
-set guide_margin [expr {round(0.2 * $dbu)}]
-set cell_margin [expr {round(2.0 * $dbu)}]
-set handle [open $build_dir/eco_windows.txt w]
-set windows 0
-proc write_window {handle layer box margin} {
-    puts $handle "$layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    foreach guide [$net getGuides] {
-        write_window $handle [[$guide getLayer] getName] [$guide getBox] $guide_margin
-        incr windows
-    }
-}
-foreach name $changed {
-    foreach layer {M1 M2 M3} {
-        write_window $handle $layer [[$block findInst $name] getBBox] $cell_margin
-        incr windows
-    }
-}
-close $handle
-puts "eco_route: $windows windows around the change"
-exec openroad -python -no_init [file join [file dirname [file normalize [info script]]] routed_wires.py] \
-    $::env(ECO_ODB) $build_dir/eco_wires.txt $build_dir/eco_windows.txt >@ stdout 2>@ stderr
-set held [hold_routed_nets $block $build_dir/eco_wires.txt]
-
-clear_access_points $block
-
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-set free [free_nets $block]
-release_routed_nets $held
-restore_all_guides $block "after the first route"
-write_free_nets $free $build_dir/eco_free.txt
+clear_access_points $block
+set signatures [wire_signatures $block]
+set left [incremental_route $reports/eco_route_drc.rpt 40]
+set changed_nets [changed_nets $block $signatures]
+puts "eco_route: first route, $left router markers, [llength $changed_nets] nets routed"
+write_nets $changed_nets $build_dir/eco_routed.txt
 write_db $::env(ECO_OUT)
 puts "eco_route: first route written to $::env(ECO_OUT)"

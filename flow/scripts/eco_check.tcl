@@ -1,9 +1,9 @@
 # ============================================================================
 # eco_check.tcl
-# The router's own checker over the boxes of a held-wire route
+# The router's own checker over the boxes of the repair's changed region
 # ============================================================================
-# Run by eco_markers.tcl (check_free_region) in a session of its own, on the
-# database that the round wrote (ECO_CHECK_ODB). ECO_CHECK_BOXES holds one
+# Run by eco_incremental.tcl (check_region) in a session of its own, on the
+# database that the route or round wrote (ECO_CHECK_ODB). ECO_CHECK_BOXES holds one
 # box a line (x1 y1 x2 y2, database units); the markers of every box go to
 # ECO_CHECK_REPORT in the format of detailed_route -output_drc.
 #

@@ -4,25 +4,16 @@
 # ============================================================================
 # Run by eco_rounds.tcl, one session for each step, on the database of the
 # repair as it stands (ECO_ROUND_ODB), with the nets that any route so far
-# left free (ECO_ROUND_FREE). ECO_ROUND_ACTION is one of:
+# changed (ECO_ROUND_ROUTED). ECO_ROUND_ACTION is one of:
 #   check   the router's checker over the region of those nets; its report
 #           is reports/eco_check_route<ECO_ROUND>.rpt,
 #   route   round ECO_ROUND on the markers of ECO_ROUND_REPORT; the
-#           database is written back, the round's free nets are added to
-#           ECO_ROUND_FREE, and the router's report is
+#           database is written back, the round's changed nets are added
+#           to ECO_ROUND_ROUTED, and the router's report is
 #           reports/eco_route_drc_round<ECO_ROUND>.rpt,
 #   finish  a net without wire stops the run; the database is extracted in
 #           a child session and timed from that SPEF.
-# The router runs once in a session. In the session of the first route,
-# the second detailed_route (round 1) stopped with DRT-0218, "guide is not
-# connected to design", on three nets whose guides were those that they
-# had been routed on (cluster-e17), as a scratch round 2 on cluster-e15 had
-# in the session of its round 1, while round 1 in its own session ended
-# with two markers from 48. The check covers every net that a route has
-# left free: after cluster-e17's round 1, whose router left no marker, a
-# check of its six free nets alone would have passed over the region of
-# the first route, which had ended with router markers and so was never
-# checked.
+# The router runs once in a session.
 
 set build_dir $::env(BUILD_DIR)
 set reports   $build_dir/reports
@@ -61,19 +52,19 @@ if {$action eq "finish"} {
         > $reports/eco_route_hold.rpt
 } elseif {$action in {check route}} {
     set_thread_count $::env(THREADS)
-    source [file join [file dirname [info script]] eco_markers.tcl]
+    source [file join [file dirname [info script]] eco_incremental.tcl]
     read_db $odb_file
     set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
     set block [ord::get_db_block]
     set round $::env(ECO_ROUND)
     if {$action eq "check"} {
-        check_free_region $block [read_free_nets $block $::env(ECO_ROUND_FREE)] $odb_file route$round
+        check_region $block [read_nets $block $::env(ECO_ROUND_ROUTED)] $odb_file route$round
     } else {
-        set before [read_free_nets $block $::env(ECO_ROUND_FREE)]
-        lassign [route_markers_again $::env(ECO_ROUND_REPORT) $round] left free
-        write_free_nets [lsort -unique [concat $before $free]] $::env(ECO_ROUND_FREE)
+        set before [read_nets $block $::env(ECO_ROUND_ROUTED)]
+        lassign [route_markers_again $::env(ECO_ROUND_REPORT) $round] left routed
+        write_nets [lsort -unique [concat $before $routed]] $::env(ECO_ROUND_ROUTED)
         write_db $odb_file
-        puts "eco_route: round $round, $left router markers, [llength $free] nets free, written to $odb_file"
+        puts "eco_route: round $round, $left router markers, [llength $routed] nets routed, written to $odb_file"
     }
 } else {
     error "eco_round: unknown action $action"
