@@ -210,10 +210,46 @@ proc region_boxes {block nets tile_um run} {
     return $boxes
 }
 
-# Checks the boxes over NETS on ODB_FILE, the database as it stands, in a
-# session of its own; returns the report, in the format that drc_markers
+# The checker marks some spots on the gcell lines of its 4 um grid in a
+# routed database that sign-off's routing check passes: on the routed
+# slice (slice-r14, which passes that check) it gave 26 markers over the
+# whole die, end-of-line keep-out, spacing and minimum-width markers of
+# single nets at x or y = 32.004 um among them, and a scratch trial of
+# this repair on that slice gave the same 26 after its route. So each
+# check also runs on the database from before the repair's route
+# (BASELINE, whose wires are the detailed route's), and only the markers
+# that it does not have count.
+
+# Markers of a report as text, one entry for each, for comparing reports
+proc marker_entries {report} {
+    set entries {}
+    set entry ""
+    set handle [open $report r]
+    while {[gets $handle line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]] && $entry ne ""} {
+            lappend entries $entry
+            set entry ""
+        }
+        append entry $line "\n"
+    }
+    close $handle
+    if {$entry ne ""} { lappend entries $entry }
+    return $entries
+}
+
+proc run_check {odb_file boxes_file report} {
+    file delete $report
+    exec env ECO_CHECK_ODB=$odb_file ECO_CHECK_BOXES=$boxes_file ECO_CHECK_REPORT=$report \
+        openroad -no_init -exit [file join $::eco_script_dir eco_check.tcl] >@ stdout 2>@ stderr
+    if {![file exists $report]} { error "eco_route: the check wrote no report $report" }
+    drc_markers $report
+}
+
+# Checks the boxes over NETS on ODB_FILE, the database as it stands, and on
+# BASELINE, each in a session of its own; returns the report of the
+# markers that BASELINE does not have, in the format that drc_markers
 # reads.
-proc check_region {block nets odb_file name} {
+proc check_region {block nets odb_file baseline name} {
     set boxes [region_boxes $block $nets 50.0 3]
     set dbu [$block getDbUnitsPerMicron]
     set area 0.0
@@ -223,15 +259,30 @@ proc check_region {block nets odb_file name} {
     }
     puts [format "eco_route: %s, %d nets checked in %d boxes of %.0f um2" $name [llength $nets] [llength $boxes] $area]
     set boxes_file $::build_dir/eco_check_boxes.txt
-    set report $::reports/eco_check_$name.rpt
     set handle [open $boxes_file w]
     foreach box $boxes { puts $handle $box }
     close $handle
-    file delete $report
-    exec env ECO_CHECK_ODB=$odb_file ECO_CHECK_BOXES=$boxes_file ECO_CHECK_REPORT=$report \
-        openroad -no_init -exit [file join $::eco_script_dir eco_check.tcl] >@ stdout 2>@ stderr
-    if {![file exists $report]} { error "eco_route: the check wrote no report $report" }
-    puts "eco_route: $name, [llength [drc_markers $report]] markers in the changed region"
+    set now $::reports/eco_check_${name}_all.rpt
+    set before $::reports/eco_check_${name}_baseline.rpt
+    run_check $odb_file $boxes_file $now
+    run_check $baseline $boxes_file $before
+    set old [dict create]
+    foreach entry [marker_entries $before] { dict incr old $entry }
+    set report $::reports/eco_check_$name.rpt
+    set handle [open $report w]
+    set new 0
+    set kept 0
+    foreach entry [marker_entries $now] {
+        if {[dict exists $old $entry] && [dict get $old $entry] > 0} {
+            dict incr old $entry -1
+            incr kept
+            continue
+        }
+        puts -nonewline $handle $entry
+        incr new
+    }
+    close $handle
+    puts "eco_route: $name, $new markers in the changed region, and $kept that the database before the route has too"
     return $report
 }
 

@@ -5,8 +5,10 @@
 # Run by eco_rounds.tcl, one session for each step, on the database of the
 # repair as it stands (ECO_ROUND_ODB), with the nets that any route so far
 # changed (ECO_ROUND_ROUTED). ECO_ROUND_ACTION is one of:
-#   check   the router's checker over the region of those nets; its report
-#           is reports/eco_check_route<ECO_ROUND>.rpt,
+#   check   the router's checker over the region of those nets, on this
+#           database and on ECO_ROUND_BASELINE, the one before the repair's
+#           route; the markers of the first that the second has not are
+#           reports/eco_check_route<ECO_ROUND>.rpt,
 #   route   round ECO_ROUND on the markers of ECO_ROUND_REPORT; the
 #           database is written back, the round's changed nets are added
 #           to ECO_ROUND_ROUTED, and the router's report is
@@ -58,7 +60,7 @@ if {$action eq "finish"} {
     set block [ord::get_db_block]
     set round $::env(ECO_ROUND)
     if {$action eq "check"} {
-        check_region $block [read_nets $block $::env(ECO_ROUND_ROUTED)] $odb_file route$round
+        check_region $block [read_nets $block $::env(ECO_ROUND_ROUTED)] $odb_file $::env(ECO_ROUND_BASELINE) route$round
     } else {
         set before [read_nets $block $::env(ECO_ROUND_ROUTED)]
         lassign [route_markers_again $::env(ECO_ROUND_REPORT) $round] left routed

@@ -7,8 +7,10 @@
 # (cluster_eco_route.tcl), which wrote ECO_OUT, the router's report and the
 # nets that the route changed (eco_routed.txt, to which each round adds its
 # own). The router's markers left by a route, or else those that its
-# checker finds over the region of the changed nets, start up to three
-# rounds on the nets at them (eco_incremental.tcl). Each check, round and
+# checker finds over the region of the changed nets and not on the
+# database before the route (eco_swaps.odb, whose wires are the detailed
+# route's), start up to three rounds on the nets at them
+# (eco_incremental.tcl). Each check, round and
 # the final timing run in a session of their own (eco_round.tcl), which
 # reads the database that the step before wrote: a second detailed_route
 # in one session stopped with DRT-0218 on cluster-e17. The output goes on
@@ -19,6 +21,7 @@ source [file join [file dirname [file normalize [info script]]] eco_incremental.
 proc eco_round_session {action round {report ""}} {
     exec env ECO_ROUND_ACTION=$action ECO_ROUND=$round ECO_ROUND_REPORT=$report \
         ECO_ROUND_ODB=$::env(ECO_OUT) ECO_ROUND_ROUTED=$::env(BUILD_DIR)/eco_routed.txt \
+        ECO_ROUND_BASELINE=$::env(BUILD_DIR)/eco_swaps.odb \
         openroad -no_init -exit [file join $::eco_script_dir eco_round.tcl] \
         >> $::env(BUILD_DIR)/logs/eco_route.log 2>@ stderr
 }
