@@ -1301,3 +1301,75 @@ was not produced by that run.
      - 46 corner spacing (routing check); DRC 45 (M2.S.6, M3.S.6)
      - 41,457 cells
      - ``idle_rebuild.rst`` section 11 (26 checks passed; clock-pin slew at TT 53.1 ps, and ``clocks`` failed only on its stale pending row, passing without it in cluster-s17-clocks, a ``--only clocks`` run; routing and DRC open on the corner-spacing spots of the repair's rounds)
+   * - incr-gcd
+     - scratch trial of the incremental route
+     - --
+     - --
+     - --
+     - --
+     - router 0; checker 0 (4 um grid)
+     - 441 nets
+     - ``incremental_repair.rst`` section 1 (the routed gcd design of OpenROAD-flow-scripts, outside the flow: the router's rip-up modes read off by trial; 26 nets without wire routed in 51 s)
+   * - slice-r14
+     - detailed routing
+     - +12.85 (global route)
+     - 0
+     - +6.03
+     - 0
+     - 0
+     - 63,483 cells
+     - ``incremental_repair.rst`` section 2 (as slice-r13; 2 hours 0 minutes at six threads)
+   * - slice-e8
+     - routed repair
+     - +20.89
+     - 0
+     - +7.35
+     - --
+     - --
+     - 63,483 cells
+     - ``incremental_repair.rst`` section 2 (as slice-e7)
+   * - slice-s16
+     - sign-off (``make signoff`` step)
+     - +27.6 (SS)
+     - 0
+     - +7.3 (FF)
+     - --
+     - passed
+     - 61,054 synthesized
+     - ``incremental_repair.rst`` section 2 (SIGNOFF PASS, 29 checks; gatesim 24 of 24 with the bench's credit-returning link receiver)
+   * - incr-slice
+     - scratch trial of the incremental route on slice-r14
+     - --
+     - --
+     - --
+     - --
+     - router 0; checker 26, the same 26 as on slice-r14
+     - 74 nets without wire, 690 changed
+     - ``incremental_repair.rst`` section 1 (108 minutes at four threads, peak 22.3 GB)
+   * - cluster-c21
+     - clock tree
+     - +4.45
+     - --
+     - +8.73
+     - --
+     - --
+     - --
+     - ``incremental_repair.rst`` section 3 (as cluster-c20)
+   * - cluster-g15
+     - global route
+     - +9.87
+     - 0
+     - +8.29
+     - as cluster-g14
+     - --
+     - --
+     - ``incremental_repair.rst`` section 3 (as cluster-g14)
+   * - cluster-r14
+     - detailed routing (ended)
+     - --
+     - --
+     - --
+     - --
+     - 7,201 at 60% of the first iteration
+     - --
+     - ``incremental_repair.rst`` section 3 (ended by the out-of-memory killer beside the scratch trial incr-slice; ``make signoff`` passed 8 of 15 steps, the slice's)

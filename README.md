@@ -27,11 +27,12 @@ in two columns of four (dark), the spine between them, and the
 north (stream input) and south (link output) strips.
 
 **Status: release 1.2; both levels sign off; the flat clock insertion and
-one flat input path are open in it. The current RTL's slice (slice-e7)
-signs off; its cluster (cluster-e17) is not signed off: 46 corner-spacing
-spots at the edge of the routed repair's held wires remain in the routing
-and DRC checks, and flat timing on the two meets setup and hold and
-misses insertion by 10.4 ps.**
+one flat input path are open in it. The layouts of record do not carry
+the slice idle-bit change of commit 11a788e. On the current RTL the slice
+(slice-e8) signs off; no cluster built with the current flow has been
+routed and repaired, and the last cluster on that RTL (cluster-e17) is
+not signed off.**
+
 Release 1.2 (commit 0fb7177, tag `v1.2`)
 hands off the layouts slice-e5 and cluster-e9 (`make handoff`, described in
 `doc/integration.rst` of that commit). `make signoff` from a clean checkout of that commit
@@ -43,39 +44,40 @@ lock check included, and 14 of its 15 steps passed. `make flat_timing`
 (flat-10, as flat-9) fails on the insertion target (638.0 ps against 600)
 and on setup of one input path by 3.2 ps (`wl_credit`).
 
-Since then the cluster's clock lane nets have a gcell column each, the
-spine's groups aim at the routed slice's mean register
+Since release 1.2: the cluster's clock lane nets have a gcell column each,
+the spine's groups aim at the routed slice's mean register
 (`runs/clock_columns.rst`), the slice's latest gate sits above a delay
 buffer and the credit register at the `wl_credit` pin
 (`runs/clock_lift.rst`), and the cluster's routed repair resizes and
-buffers, routing only the touched nets with every other net held
-(`runs/routed_eco.rst`). Commit 11a788e changed the slice RTL: a slice's
-`idle` no longer takes the pending release, for the failing idle-bit
-sequence of the bench's idle run. Flat timing judges setup and hold at
-both corners with the SRAMs derated by 10% (commit 23894df). On these the
-slice was rebuilt from synthesis (slice-e7) and signs off (slice-s15, 28
-checks, setup +27.6 ps, hold +7.3 ps at FF). The cluster was routed on it
-(cluster-r13) and repaired (cluster-e17, `runs/idle_rebuild.rst`, sections
-10 and 11). The routed repair moves a leaf clock buffer far from its
-registers to their centroid, gives the hold delay cells of input paths
-short of setup SLVT, and after its first held-wire route runs the
-router's own checker over every net that a route has left free, each
-check and marker round in a session of its own (commit e582820). Its
-timing reads +14.28 ps of setup at SS and +3.08 ps of hold at FF.
-Sign-off on it (cluster-s17) passes 26 checks, timing among them; its
-clock-pin slew at TT reads 53.1 ps against 60, and `clocks` passes
-without the pending row of the earlier layout's slew (cluster-s17-clocks).
-It fails `routing` (46
-corner-spacing markers) and `drc` (45 of the same spots, M2.S.6 and
-M3.S.6): the router does not judge the convex corners of the wires that
-the repair holds as special wiring, so each marker round clears
-corner-spacing spots and makes about as many new ones along the nets
-that it frees. Cluster-e17 was finished from the first route of the make
-run of commit 5f5a864, which stopped in its first round, by the rounds of
-commit e582820 outside `make`; a whole make run of the repair with it has
-not been made. Flat timing on slice-e7 and cluster-e17 (flat-16) meets
-setup (+2.1 ps at SS) and hold (+3.2 ps at SS, +3.1 ps at FF) in both
-modes and skew (86.6 ps), and misses insertion (610.4 ps against 600).
+buffers and routes the touched nets again. Commit 11a788e changed the
+slice RTL: a slice's `idle` no longer takes the pending release. Flat
+timing judges setup and hold at both corners with the SRAMs derated by
+10% (commit 23894df).
+
+The routed repair routes the touched nets with the router's incremental
+mode, in which every routed net is the router's own route and moves only
+where it meets a violation (commits 13b8d82 and ada0bca,
+`runs/incremental_repair.rst`). On the routed slice, in a scratch trial
+outside the flow, 74 nets without wire routed to 0 router markers, and
+the router's checker then found the same 26 markers as on the slice
+before the trial, which sign-off's routing check passes. This repair has
+not run on the cluster. The repair before it held every other net as
+special wiring, whose convex corners the router does not judge:
+cluster-e17, built with it on the current RTL, fails sign-off (cluster-s17)
+on `routing` (46 corner-spacing markers) and `drc` (45 of the same
+spots, M2.S.6 and M3.S.6), and passes its 26 other checks (setup
++14.28 ps at SS, hold +3.08 ps at FF); flat timing on it with slice-e7
+(flat-16) meets setup and hold and misses insertion (610.4 ps against
+600). Its scripts are kept in `flow/retired/held_wire_repair`, outside
+the build and CI; they run at commit 0b4e9f7.
+
+On this machine, with an empty build folder, `make signoff` at commit
+13b8d82 rebuilt the slice with every figure of slice-e7 (slice-r14,
+slice-e8) and passed the eight steps that do not need the cluster, the
+slice's sign-off among them
+(slice-s16: SIGNOFF PASS, 29 checks, setup +27.6 ps, hold +7.3 ps at FF);
+its cluster route was ended by the kernel's out-of-memory killer while a
+scratch trial ran beside it, so its seven cluster steps failed.
 The layouts of record are therefore still those of release 1.2. Release 1.0 (commit
 f69ca58, tag `v1.0`) handed off slice-e3 and cluster-e2, and release 1.1
 (commit ccb880b, tag `v1.1`) slice-e3 and cluster-e6. Each release is
@@ -169,20 +171,18 @@ synthesis.
 
 ## Open items
 
-- Cluster-e17 fails sign-off's routing check on 46 corner-spacing spots
-  (5 on M2, 40 on M3, 1 on M4, cluster-s17), and the DRC deck, on 505 of
-  the die's 2,523 windows, marks 45 of them (M2.S.6, M3.S.6). The routed
-  repair holds every net away from the change as special wiring, and the
-  router does not judge the convex corners of special wires against its
-  own routes: in 22 of the 23 corner-spacing markers read between a held
-  and a routed net, the corner was the held wire's. The repair's own check
-  (the router's checker over every net that a route has left free, on a
-  4 um gcell grid) finds each spot that sign-off lists, and each marker
-  round routes the nets at them again, but at new spots it makes about as
-  many as it clears (54 before rounds 2 and 3, 50 after,
-  `runs/idle_rebuild.rst`, section 10). A repair whose held wires the
-  router judges in full, or a detailed route of the whole cluster after
-  the edits, is not built.
+- No cluster on the current RTL signs off. Cluster-e17 fails sign-off's
+  routing check on 46 corner-spacing spots (5 on M2, 40 on M3, 1 on M4,
+  cluster-s17), and the DRC deck, on 505 of the die's 2,523 windows,
+  marks 45 of them (M2.S.6, M3.S.6); they lie at the edge of the wires
+  that its repair held as special wiring. The repair now routes with the
+  router's incremental mode, which judges every wire as its own; it has
+  been tried on the routed slice only (`runs/incremental_repair.rst`),
+  and a cluster built and repaired with it, by a whole `make` run, has
+  not been made. Its incremental iteration visits every tile, about the
+  cost of a full routing iteration (39.7 minutes at four threads on the
+  slice), so the cluster's repair is expected to take over an hour more
+  than the held-wire one's first route.
 - The flat clock insertion is 610.4 ps at SS against 600 (flat-16, on
   slice-e7 and cluster-e17; 610.2 ps in flat-13 to flat-15, 638.0 ps in
   release 1.2). With a gcell column for each lane net the lane nets
@@ -197,13 +197,6 @@ synthesis.
   was dropped. The slice's timing model gives 189.9 to 235.9 ps from its
   pin to its registers (slice-e7), and its clock buffers are all SLVT
   already.
-- Cluster-e17 was finished from the first route of the make run of
-  commit 5f5a864, which stopped in round 1 on DRT-0218 as the second
-  detailed route of its session, by the rounds of commit e582820 run
-  outside `make` on that route's database (`runs/idle_rebuild.rst`,
-  section 10). A whole make run of the routed repair with commit e582820
-  has not been made, nor a `make signoff` from a clean checkout of the
-  current flow.
 - Flat timing judges hold at SS as well as at FF, and setup at both
   corners, with the SRAMs derated by 10% as in the slice's own timing. On
   slice-e7 with cluster-e13 to -e15 and -e17 (flat-13 to flat-16) hold is met at SS
@@ -223,9 +216,12 @@ synthesis.
   `scripts/signoff.sh` (383 one step after another for release 1.1), over
   the four hours it was meant to fit in: the slice build, the cluster build
   and the cluster's sign-off (100.6, 143.5 and 76.0 minutes) lie one after
-  the other on its critical path (`runs/release_1_2.rst`). The cluster's
-  routed repair now takes about 29 minutes in place of 6 (cluster-e11), and
-  cluster-s15 took about 97 minutes, most of it in the routing check.
+  the other on its critical path (`runs/release_1_2.rst`). Since then the
+  slice's detailed route takes 2 hours at six threads (slice-r14), the
+  cluster's took 2 hours 25 minutes at twelve (cluster-r13), its repair
+  routes again (above), and cluster-s15 took about 97 minutes, most of it
+  in the routing check, so a whole `make signoff` from an empty build
+  folder takes well over eight hours.
 - LANES stays at 8, because the cluster rate of 8 * LANES weights per cycle must
   reach 64. The slice is about 2.3 times the first estimate of 26,000 cells,
   mostly delay lines of the two transforms and pipeline registers, and the
